@@ -79,7 +79,7 @@ cts-tile: $(TILE_RESULTS)/4_cts.odb
 grt-tile: $(TILE_RESULTS)/5_1_grt.odb
 route-tile: $(TILE_RESULTS)/6_final.odb
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAGE_SETTINGS) $(TILE_ROUTE_DIR)/cts_setup.tcl $(TILE_ROUTE_DIR)/cts_repair.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAGE_SETTINGS) $(TILE_ROUTE_DIR)/cts_setup.tcl $(TILE_ROUTE_DIR)/cts_repair.tcl $(TILE_ROUTE_DIR)/fence.tcl
 	$(call timed,$(tile_flow_step) do-cts 2>&1 | tee build/bkr_tile/cts.log,cts)
 	$(call tile_stage_views,$@,cts)
 
@@ -102,7 +102,7 @@ TILE_GDS := build/bkr_tile/bkr_tile.gds
 eco-tile: $(TILE_FINAL_DEF)
 gds-tile: $(TILE_GDS)
 
-$(TILE_ECO)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTE_DIR)/eco.tcl
+$(TILE_ECO)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTE_DIR)/eco.tcl $(TILE_ROUTE_DIR)/fence.tcl
 	rm -rf $(TILE_ECO)
 	mkdir -p $(TILE_ECO)
 	$(call timed,$(tile_flow_step) RUN_SCRIPT=$(PROJECT_DIR)/$(TILE_ROUTE_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco \

@@ -1,6 +1,6 @@
 # Tile settings after placement
 
-TILE_ROUTE_DIR = $(PROJECT_DIR)/flow/tile/route
+export TILE_ROUTE_DIR = $(PROJECT_DIR)/flow/tile/route
 export TILE_FLOW_SDC = $(PROJECT_DIR)/constraints/bkr_tile.flow.sdc
 
 # Fence lifted, scan outputs buffered, and a clock tree of BUFx12-class

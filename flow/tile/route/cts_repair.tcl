@@ -13,6 +13,8 @@ report_worst_slack -min
 
 # Repair setup and hold at the slow and fast corners
 repair_timing_helper
+source $::env(TILE_ROUTE_DIR)/fence.tcl
+close_rf_fence
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

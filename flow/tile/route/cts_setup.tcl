@@ -1,9 +1,15 @@
 # Setup before the clock tree
 
 # Lift the register file fence and the tap unit columns. Clock buffers join
-# no group, so an exclusive fence keeps them out of the register file and
-# its flops get long, slow leaf wires. Placed cells stay where they are.
+# no group, and the tree builder keeps them out of any region, so the
+# register file's flops would get long, slow leaf wires. The fence's outline
+# is kept in the database, and the repair after the tree puts it back.
+# Placed cells stay where they are.
 set block [ord::get_db_block]
+set fence [[$block findRegion rf_fence] getBoundaries]
+foreach side {xMin yMin xMax yMax} {
+  odb::dbIntProperty_create $block rf_fence_$side [[lindex $fence 0] $side]
+}
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

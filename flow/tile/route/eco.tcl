@@ -53,6 +53,8 @@ if {$misses > 0} {
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
+  source $::env(TILE_ROUTE_DIR)/fence.tcl
+  close_rf_fence
   detailed_placement
 
   # Route again every net of a cell that is new, resized or moved
