@@ -34,6 +34,8 @@ define flat_summary
 	    "clk spread" "parasitics, clocks"; \
 	  cat $(1)/func_slow.txt $(1)/func_fast.txt $(1)/shift_slow.txt $(1)/shift_fast.txt; } > $(1)/summary.txt
 	cat $(1)/summary.txt
+	awk 'NR > 1 && ($$3 < 0 || $$5 < 0) { missed++ } END { if (missed) { print "flat: FAIL, " missed " rows miss setup or hold"; exit 1 } \
+	  print "flat: setup and hold met in every row" }' $(1)/summary.txt
 endef
 
 # Stop early on a missing input: files
