@@ -10,6 +10,11 @@ FLOW_TOOL_ARGS := OPENROAD_EXE=$(PNR_EXE)
 # skew on timing. The flow appends this to CTS_ARGS.
 FLOW_TOOL_ARGS += CTS_TOOL_ARGS='-max_skew 60'
 
+# Repair of the routed top by the router's own command, which the top's ECO
+# stage sources in place of its rounds of OpenROAD repair
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+FLOW_TOOL_ARGS += ROUTED_REPAIR_TCL=$(PROJECT_DIR)/$(ROUTED_REPAIR_HOOK)
+
 # Liberty of the equivalence check: the slow corner in LVT and in SLVT, which repair may use
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
