@@ -116,7 +116,7 @@ TOP_ECO := build/bkr_top/flow/results/asap7/bkr_top/eco
 
 eco-top: $(TOP_FINAL_DEF) $(TOP_REPORTS)/eco.rpt
 
-$(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/top/route/eco.tcl
+$(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/top/route/eco.tcl flow/top/route/config.mk $(ROUTED_REPAIR_HOOK)
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	start=$$(date +%s); \

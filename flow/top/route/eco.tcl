@@ -105,6 +105,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [failing_ends] > 0} {incr rou
   puts "eco: round $round"
   eco_round $block $spef
 }
+
+# Close what the rounds leave with the router's own repair of the routed
+# design, which repairs and routes again in rounds of its own and takes back
+# a round that loses. It leaves the scan enable tree's slew alone, which the
+# rounds above repair.
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && [failing_ends] > 0} {
+  puts "eco: the router's repair"
+  remove_fillers
+  source $::env(ROUTED_REPAIR_TCL)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  extract_all_corners $spef
+}
 failing_ends
 
 # Hand the result to the final report as the fill stage of its own variant
