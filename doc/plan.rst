@@ -283,6 +283,15 @@ share the columns. The floorplan check finds this order on the placed tile,
 with median heights of 7.3 um for the port registers, 14.0 um for the slice
 buffers and scheduler and 50.8 um for the tap units.
 
+The clock tree needs the fence out of its way, because its buffers belong to
+no group and would drive the register file's flops from outside over long
+leaf wires. The step before the tree therefore lifts the fence and the
+columns and keeps the fence's outline in the database. The repair after the
+tree puts the fence back. Clock, repair and hold buffers that stand inside
+it join its group, and cells of other units that drifted in are moved out by
+the next legalization, so the routed tile still holds the register file in
+one fence with no cell of another unit inside.
+
 Signals use M2 to M5 and the clock M4 and M5.
 
 Top
