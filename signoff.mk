@@ -1,7 +1,9 @@
 # Rebuild of every level to GDS, then sign-off and the project's own checks.
 # Runs outside CI. Each step runs even when an earlier check fails, so that
 # one run lists every miss; the target fails if any step did. The tile's
-# sign-off runs while the top is built on its views. Each sign-off run is
+# sign-off runs while the top is built on its views; the flow's own steps
+# run one job at a time, because the flow's makefile is not safe in
+# parallel. Each sign-off run is
 # recorded in runs/signoff.csv, which is then committed with the run's notes.
 
 SIGNOFF_LOCK := build/signoff.lock
@@ -19,7 +21,7 @@ signoff:
 
 # The tile to GDS and views
 signoff-build-tile:
-	$(MAKE) --no-print-directory place-tile cts-tile grt-tile route-tile eco-tile gds-tile views-tile image-tile
+	$(MAKE) --no-print-directory -j1 place-tile cts-tile grt-tile route-tile eco-tile gds-tile views-tile image-tile
 
 # Sign-off of a level, keeping its exit status for the verdict: level
 define signoff_level
@@ -33,7 +35,7 @@ signoff-run-tile: signoff-build-tile
 
 # The top on the tile's views to GDS
 signoff-build-top: signoff-build-tile
-	$(MAKE) --no-print-directory synth-top place-top cts-top grt-top route-top final-top eco-top gds-top
+	$(MAKE) --no-print-directory -j1 synth-top place-top cts-top grt-top route-top final-top eco-top gds-top
 
 # The top's levels check reads the tile's run, so the top waits for it
 signoff-run-top: signoff-build-top signoff-run-tile
@@ -41,7 +43,7 @@ signoff-run-top: signoff-build-top signoff-run-tile
 
 # The project's own checks on the built levels
 signoff-checks: signoff-build-top
-	status=0; $(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-tile-final check-floorplan-top \
+	status=0; $(MAKE) --no-print-directory -j1 -k check-floorplan-tile check-floorplan-tile-final check-floorplan-top \
 	  scan-sim-tile scan-sim-top reset-sim flat-timing || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
 
