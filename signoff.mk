@@ -1,10 +1,10 @@
 # Rebuild of every level to GDS, then sign-off and the project's own checks.
 # Runs outside CI. Each step runs even when an earlier check fails, so that
 # one run lists every miss; the target fails if any step did. The tile's
-# sign-off runs while the top is built on its views; the flow's own steps
+# sign-off runs while the top is built on its views. The flow's own steps
 # run one job at a time, because the flow's makefile is not safe in
-# parallel. Each sign-off run is
-# recorded in runs/signoff.csv, which is then committed with the run's notes.
+# parallel. Each sign-off run is recorded in runs/signoff.csv, which is then
+# committed with the run's notes.
 
 SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_ARGS ?= --record

@@ -326,6 +326,15 @@ between y = 130.87 and 156.95 um, 1 um inside the spine. The top routes
 signals on M2 to M7 and its clocks on M4 to M7. Over the tiles it has only M6
 and M7, because the tiles use up to M5. M8 and M9 carry power only.
 
+The middle of the spine, where the drain buses converge on the normalizer,
+is the most crowded part of the top, and the nets that the router takes
+round it carry the last timing and slew misses. The ECO stage on the routed
+top therefore runs one round of OpenROAD repair for the slew of the scan
+enable tree and of the nets over the limit, then the router's own repair of
+the routed design for setup and hold, and last routes again, with a bound
+on their length, the nets that still miss the slew limit (run record *ECO
+of the routed top*).
+
 Power grid
 ----------
 
