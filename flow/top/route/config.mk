@@ -24,11 +24,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_DIR)/global_route.tcl
 
 # Margins and rounds of the timing ECO on the routed top. Sign-off's
-# extraction read setup about 25 ps worse than the ECO's own. One round of
-# OpenROAD repair mends the slew of the scan enable tree and of the nets
-# over the limit, and the router's own repair, where the tool settings give
-# it, closes the rest with the slew margin in hand. A second OpenROAD round
-# met setup but left its new slew buffers on wires further over the limit.
+# extraction read setup about 17 ps worse than the ECO's own. Where the tool
+# settings give the router's own repair, it runs first and ECO_ROUNDS counts
+# the OpenROAD rounds that then repair the slew of the scan enable tree and
+# of the nets over the limit. Otherwise ECO_ROUNDS counts OpenROAD rounds of
+# slew, setup and hold repair; a second such round met setup but left its
+# new slew buffers on wires further over the limit.
 export ECO_SETUP_MARGIN = 30
 export ECO_SLEW_MARGIN = 10
 export ECO_ROUNDS = 1

@@ -27,9 +27,9 @@ proc failing_ends {} {
   return [expr {[llength $setup] + [llength $hold] + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# Repair what fails and route it again, in up to ECO_ROUNDS rounds, because
-# the new wires of one round can leave a few nets over the limits again
-proc eco_round {block spef} {
+# Repair what fails and route it again. With timing 0 the round repairs
+# only the slew of the nets over the limit.
+proc eco_round {block spef timing} {
   # Note each cell's master and place before the repair
   remove_fillers
   set before [dict create]
@@ -63,10 +63,12 @@ proc eco_round {block spef} {
   unset_dont_touch [get_nets *]
 
   # Repair setup and hold with a margin for sign-off's own extraction, which
-  # read setup about 25 ps worse than this one
-  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-  repair_timing_helper -setup
-  repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  # read setup about 17 ps worse than this one
+  if {$timing} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+    repair_timing_helper -setup
+    repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
   detailed_placement
 
   # Take the wires off every net of a new, resized or moved cell
@@ -100,24 +102,57 @@ proc eco_round {block spef} {
   extract_all_corners $spef
 }
 
-extract_all_corners $spef
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [failing_ends] > 0} {incr round} {
-  puts "eco: round $round"
-  eco_round $block $spef
+# Nets over the slew limit now
+proc slow_net_names {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set names [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        dict set names [get_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $names]
 }
 
-# Close what the rounds leave with the router's own repair of the routed
-# design, which repairs and routes again in rounds of its own and takes back
-# a round that loses. It leaves the scan enable tree's slew alone, which the
-# rounds above repair.
-if {[info exists ::env(ROUTED_REPAIR_TCL)] && [failing_ends] > 0} {
-  puts "eco: the router's repair"
-  remove_fillers
+extract_all_corners $spef
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  # The router's own repair of the routed design first, which repairs and
+  # routes again in rounds and takes back a round that loses. It leaves the
+  # scan enable tree's slew, which an OpenROAD round then repairs alone.
+  # Nets still over the limit after that are routed again with a bound on
+  # their length.
   source $::env(ROUTED_REPAIR_TCL)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  extract_all_corners $spef
+  if {[failing_ends] > 0} {
+    puts "eco: the router's repair"
+    unset_dont_touch [get_nets scan_en*]
+    unset_dont_touch [get_cells scan_en_*]
+    remove_fillers
+    routed_repair
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract_all_corners $spef
+  }
+  for {set round 1} {$round <= $::env(ECO_ROUNDS) && [sta::max_slew_violation_count] > 0} {incr round} {
+    puts "eco: slew round $round"
+    eco_round $block $spef 0
+  }
+  set names [slow_net_names]
+  if {[llength $names]} {
+    remove_fillers
+    reroute_bounded $names
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    extract_all_corners $spef
+  }
+} else {
+  for {set round 1} {$round <= $::env(ECO_ROUNDS) && [failing_ends] > 0} {incr round} {
+    puts "eco: round $round"
+    eco_round $block $spef 1
+  }
 }
 failing_ends
 
