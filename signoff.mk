@@ -35,7 +35,7 @@ signoff-run-tile: signoff-build-tile
 
 # The top on the tile's views to GDS
 signoff-build-top: signoff-build-tile
-	$(MAKE) --no-print-directory -j1 synth-top place-top cts-top grt-top route-top final-top eco-top gds-top
+	$(MAKE) --no-print-directory -j1 synth-top place-top cts-top grt-top route-top final-top eco-top gds-top views-top
 
 # The top's levels check reads the tile's run, so the top waits for it
 signoff-run-top: signoff-build-top signoff-run-tile

@@ -12,23 +12,23 @@ and budgets in the implementation plan.
 What you get
 ------------
 
-=============================  ===========  ============  ==============================================
-View                           ``bkr_top``  ``bkr_tile``  Status
-=============================  ===========  ============  ==============================================
-GDS                            yes          yes           planned
-LEF abstract                   yes          yes           tile from its placement (``make views-tile``),
-                                                          top planned
-Liberty at SS, TT and FF       no           yes           tile from its placement (``make views-tile``)
-Synthesized netlist            yes          yes           available (``make synth-tile``, ``synth-top``)
-Placed netlist and DEF         yes          yes           available (``make place-tile``, ``place-top``)
-Routed netlist                 yes          yes           planned
-SPEF                           yes          yes           planned
-SDC, modes func and shift      yes          yes           available
-=============================  ===========  ============  ==============================================
+=============================  ===========  ============  =================================================
+View                           ``bkr_top``  ``bkr_tile``  Target
+=============================  ===========  ============  =================================================
+GDS                            yes          yes           ``make gds-tile``, ``gds-top``
+LEF abstract                   yes          yes           ``make views-tile``, ``views-top``
+Liberty at SS, TT and FF       no           yes           ``make views-tile``, one session a corner
+Synthesized netlist            yes          yes           ``make synth-tile``, ``synth-top``
+Placed netlist and DEF         yes          yes           ``make place-tile``, ``place-top``
+Routed netlist and SPEF        yes          yes           ``make views-tile``, ``views-top``
+SDC, modes func and shift      yes          yes           ``constraints/``
+=============================  ===========  ============  =================================================
 
-The tile's LEF and Liberty come from its placement for now, with ideal clocks,
-and only serve the top's own flow. The views for timing the block are those of
-the routed tile.
+Every view comes from the routed layout of each level, and
+``make signoff`` rebuilds them all from a clean checkout. The tile's Liberty
+is written from its routed database with extracted wires and its clock
+tree, one corner a session, from an SDC without driving cells, so that the
+fast view carries the fast clock-to-output.
 
 The corners are the kit's SS, TT and FF, as the implementation plan gives
 them (Clocks and modes). No Liberty view of the whole top is planned. You
@@ -47,8 +47,9 @@ The port budgets in the implementation plan (Port budgets) count from the mean
 clock arrival at the block's port registers. Your clock tree must therefore
 deliver ``core_clk`` to the fetcher's and the consumer's registers in step
 with those registers, and ``ring_clk`` to the neighbouring ring nodes in the
-same way. Take the block's insertion delay from the routed top's timing
-report (planned) and balance to it.
+same way. Take the block's insertion delay from the routed top's sign-off report
+(``clock_arrival`` figures in ``build/signoff/bkr_top/report.json``) and
+balance to it.
 
 Keep ``ring_clk`` running whenever the core is to start. After every core
 reset the core fetches its configuration from the ring domain, and

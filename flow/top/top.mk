@@ -71,7 +71,7 @@ TOP_FINAL_DEF := build/bkr_top/bkr_top.final.def
 TOP_GDS := build/bkr_top/bkr_top.gds
 TOP_TILE_GDS := build/bkr_tile/bkr_tile.gds
 
-.PHONY: cts-top grt-top route-top final-top eco-top gds-top
+.PHONY: cts-top grt-top route-top final-top eco-top gds-top views-top
 cts-top: $(TOP_CTS) $(TOP_REPORTS)/cts.rpt
 grt-top: $(TOP_GRT) $(TOP_REPORTS)/grt.rpt
 route-top: $(TOP_ROUTE)
@@ -130,6 +130,16 @@ $(TOP_FINAL_DEF): $(TOP_ECO)/6_final.odb
 	cp $(TOP_ECO)/6_final.def $@
 	cp $(TOP_ECO)/6_final.v build/bkr_top/bkr_top.final.v
 	cp $(TOP_ECO)/6_final.spef build/bkr_top/bkr_top.final.spef
+
+# LEF abstract of the routed top. The top has no timing view: it is timed
+# from its netlist and SPEF, with the tile's Liberty for the tiles.
+TOP_VIEWS := build/bkr_top/views
+views-top: $(TOP_VIEWS)/bkr_top.lef
+
+$(TOP_VIEWS)/bkr_top.lef: $(TOP_ECO)/6_final.odb flow/top/write_lef.tcl
+	mkdir -p $(TOP_VIEWS)
+	VIEW_DB=$(TOP_ECO)/6_final.odb VIEW_LEF=$@ $(call run_layout_script,flow/top/write_lef.tcl,$(TOP_VIEWS)/write_lef.log)
+	cp build/bkr_top/bkr_top.final.v build/bkr_top/bkr_top.final.spef $(TOP_VIEWS)/
 
 # GDS with the tiles' layout merged in
 $(TOP_GDS): $(TOP_ECO)/6_final.odb
