@@ -102,7 +102,8 @@ runs named below pass at both levels.
      - The tile is 68 x 136 um, which gives 54% after 16% growth, and the top
        is 620 x 315 um.
      - Floorplan check of the placed tile (``make check-floorplan-tile``),
-       54.6% of the core. The check on the routed tile is planned.
+       54.6% of the core, and on the routed tile
+       (``make check-floorplan-tile-final``), 58.2%.
    * - R10
      - The top's own logic is above its 17,000 cells. A drain shift chain
        alone took 4,600 cells.

@@ -610,7 +610,7 @@ Placed tile                                26,189 cells, 1,400 taps, 54.6%     `
 Placed top's own logic                     32,324 cells, 1,319 taps, 34.3%     ``make place-top``
 Placed design                              451,348 cells, 23,719 taps          sixteen tiles and the top
 Setup slack, placed, ideal clocks          tile +21.8 ps, top +61.4 ps         ``make place-tile``, ``make place-top``
-SLVT share, placed                         tile 11.5%, top 11.9%               ``make check-floorplan-tile``, ``check-floorplan-top``
+SLVT share, placed                         tile 11.5%, top 8.9%                ``make check-floorplan-tile``, ``check-floorplan-top`` in the rebuild
 Scan chain lengths                         678, 700 or 701, 341                ``make place-tile``, ``make place-top``
 Throughput at maximum blur                 1,663 cycles per 1,000 pixels       bench run ``workload``
 Throughput, model                          1,631 cycles per 1,000 pixels       reference model test
@@ -618,10 +618,10 @@ Clock insertion at SS                      about 300 ps                        e
 Wire delay on M6                           70 ps per 100 um                    estimate
 Update loop, cells only                    495 ps                              estimate
 Wire left on the ``tap_ready`` path        144 ps                              estimate
-Routed tile                                4,580 um2 of cells, 58.4%           tile sign-off, run record *Sign-off of the routed lane tile*
-Tile setup and hold, signed off            +16.9 ps at SS, +8.5 ps at FF       same record
-Tile static IR drop and power              0.26% at 7.48 mW                    same record
-Flat setup and hold across the levels      -18.5 ps at SS, +5.5 ps at FF       ``make flat-timing``
+Routed tile                                4,565 um2 of cells, 58.2%           tile sign-off, run record *Rebuild and sign-off from a clean checkout*
+Tile setup and hold, signed off            +38.3 ps at SS, +9.3 ps at FF       same record
+Tile static IR drop and power              0.26% at 7.51 mW                    same record
+Flat setup and hold across the levels      -8.7 ps at SS, +3.0 ps at FF        ``make flat-timing``, same record
 =========================================  ==================================  =============================================
 
 RTL freeze

@@ -1,14 +1,28 @@
 name,figure,value
 bkr_tile,bench_cycles_per_kpixel,1663
-bkr_tile,cell_area_um2,4580.38
+bkr_tile,cell_area_um2,4564.84
 bkr_tile,core_area_um2,7915.34
 bkr_tile,die_area_um2,8327.66
 bkr_tile,excepted_endpoints,0
 bkr_tile,exceptions,1
-bkr_tile,hold_slack_ns,0.008468
+bkr_tile,hold_slack_ns,0.009268
 bkr_tile,period_ns,0.941
-bkr_tile,power_mw,7.48439
-bkr_tile,setup_slack_ns,0.016948
+bkr_tile,power_mw,7.50749
+bkr_tile,setup_slack_ns,0.038316
 bkr_tile,synth_cells,23433
 bkr_tile,timed_endpoints,19380
-bkr_tile,wire_length_um,260091
+bkr_tile,wire_length_um,260971
+bkr_top,bench_cycles_per_kpixel,1663
+bkr_top,cell_area_um2,7570.8
+bkr_top,core_area_um2,15392.3
+bkr_top,die_area_um2,171648
+bkr_top,excepted_endpoints,352
+bkr_top,exceptions,8
+bkr_top,hold_slack_ns,0.004179
+bkr_top,max_delays_ns,15.941
+bkr_top,period_ns,0.941
+bkr_top,power_mw,132.517
+bkr_top,setup_slack_ns,0.001149
+bkr_top,synth_cells,26087
+bkr_top,timed_endpoints,36842
+bkr_top,wire_length_um,1.11725e+06

@@ -22,21 +22,36 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 12     top flow   bkr_top   ECO           -18.5   -35     5.5       383    0       7,916
 13     35a2db0    bkr_tile  sign-off      16.9    0       8.5       15     0       4,580
 14     top flow   bkr_top   sign-off      -17.1   -32     4.7       383    0       7,925
+15     trial      bkr_tile  global route  25.1    0       10.0      1      .       . (fence restored)
+16     trial      bkr_top   ECO           20.7    0       5.4       383    0       . (router's repair)
+17     trial      bkr_top   sign-off      3.5     .       4.4       383    0       . (slack, electrical only)
+18     e9fe2d6    bkr_tile  sign-off      38.3    0       9.3       1      0       4,565
+19     e9fe2d6    bkr_top   routed        -96.6   .       -19.5     67     0       .
+20     2985b8a    bkr_top   ECO           14.1    0       3.0       67     0       .
+21     2985b8a    bkr_top   sign-off      1.1     0       4.2       67     0       7,571
 =====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
 
-Runs marked trial tried settings of the tile's back end that were committed
-in 35a2db0; runs marked top flow are of the top's back end as committed
-with this table.
+Runs 3 to 8 marked trial tried settings of the tile's back end that were
+committed in 35a2db0; runs marked top flow are of the top's back end as
+committed in 0729b02. Run 15 is the restored fence on the placed tile of
+02be13c, and runs 16 and 17 the ECO of trial e in *ECO of the routed top*
+on the routed top of 02be13c. Runs 18 to 21 are the rebuild from a clean
+checkout, with ``make signoff`` (run record *Rebuild and sign-off from a
+clean checkout*); run 18 was signed off again in the second run with the
+same figures.
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
 router's markers and those of the sign-off deck outside the rules that stock
-blocks break too. Runs 7, 8 and 11 to 14 are timed on extracted wires.
+blocks break too. Runs 7, 8, 11 to 14 and 16 to 21 are timed on extracted
+wires. Overflow is the global route's, after its repair.
 
 Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``tile_clock_tree.rst`` (runs 3 and 4), ``tile_global_route.rst`` (runs 5 and
 6, and the ECO stage), ``tile_port_buffers.rst`` (run 7),
 ``tile_stage_settings.rst`` and ``tile_signoff.rst`` (runs 8 and 13),
 ``top_clock_tree.rst`` (run 9),
-``top_route.rst`` (runs 10 and 11), ``top_signoff.rst`` (runs 12 and 14).
+``top_route.rst`` (runs 10 and 11), ``top_signoff.rst`` (runs 12 and 14),
+``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
+``rebuild.rst`` (runs 18 to 21).
 The top's area is that of its own cells, the tiles aside.
