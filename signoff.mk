@@ -43,6 +43,7 @@ signoff-run-top: signoff-build-top signoff-run-tile
 
 # The project's own checks on the built levels
 signoff-checks: signoff-build-top
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(MAKE) --no-print-directory -j1 -k check-floorplan-tile check-floorplan-tile-final check-floorplan-top \
 	  scan-sim-tile scan-sim-top reset-sim flat-timing || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
