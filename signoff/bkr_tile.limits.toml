@@ -26,3 +26,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 54% tile utilization: about 4,280 um2 of
+# placed cells in a core of about 7,930 um2, with the core ring
+[[goal]]
+figure = "die_area_um2"
+max = 8400

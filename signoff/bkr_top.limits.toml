@@ -70,3 +70,9 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max = 2000
+
+# Outline: sixteen tiles at 54% utilization in two rows of eight, channels of
+# at most 12 um and a spine for the top's logic, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 180000
