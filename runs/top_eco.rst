@@ -37,14 +37,15 @@ f      as e, then the last two nets routed again       +20.7    +5.4   0
 Slack in ps, slew as pins over the 0.32 ns limit. Trial b's new slew
 buffers sat on wires that the router took further afield, so that one net
 reached 0.60 ns. The router's repair is
-laypnr's ``repair_routed_timing`` (``tools/routed_repair.tcl``). It repairs
+its own routed timing repair, called from the hook that ``tools/`` holds. It repairs
 on extracted wires in rounds, routes each round again and takes back a round
 that loses, but it did not rebuffer the scan enable tree, whose routed leaves
 miss the limit at the clock gates and flops that they feed (trials c and d).
 The OpenROAD round mends those first, so trial e keeps both. The two nets
 that trial e left over the limit were buffers of the OpenROAD round, routed
 at 216 and 183 um for spans of 37 and 39 um. Trial f rips them up and routes
-them again with ``set_net_routing -max_length`` at twice the span and 10 um.
+them again with a bound on their routed length of twice the span and 10 um,
+through the router's own net routing setting (in the same hook).
 Both came back at 51 um.
 
 Trial e was signed off with ``--only slack,electrical``:
