@@ -19,10 +19,13 @@ CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(DFF|ASYNC_DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
 
-# Pin sides of the top, from the interface description
+# Pin sides of the top, from the interface description. The chains of tiles
+# 0 to 7 (seven a tile) have their scan pins on the west edge.
+WEST_SCAN_CHAINS = range(0, 8 * 7)
 TOP_PIN_SIDES = [
     ("core_clk", "west"), ("ring_clk", "west"), ("core_rst_n", "west"), ("ring_rst_n", "west"),
     ("tap_*", "west"), ("ring_*", "west"),
+] + [(f"scan_{way}[[]{chain}]", "west") for way in ("in", "out") for chain in WEST_SCAN_CHAINS] + [
     ("pix_*", "east"), ("scan_*", "east"),
 ]
 

@@ -22,12 +22,12 @@ export FAST_LIB_FILES += $(TILE_VIEWS)/bkr_tile_FF.lib
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 
 # Outline of about 2:1 around the tile array, core inset by 1.08 um
-export DIE_AREA = 0 0 596 288
-export CORE_AREA = 1.08 1.08 594.92 286.92
+export DIE_AREA = 0 0 596 300
+export CORE_AREA = 1.08 1.08 594.92 298.92
 
-# Two rows of eight tiles facing a spine of 28 um, 8 um channels
+# Two rows of eight tiles facing a spine of 40 um, 8 um channels
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
-export SPINE_HEIGHT = 28
+export SPINE_HEIGHT = 40
 export TILE_CHANNEL = 8
 
 # Rows stop 4 um short of a tile in x, so the channels hold no rows, and
@@ -37,16 +37,15 @@ export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Guides in the spine: the registers of the tiles' static configuration in
-# the middle, and the normalizer at the east end. The output FIFO is left to
-# the placer east of the normalizer, which met the pix budgets better than a
-# guide of its own. The normalizer's guide is filled to half, because at 60%
-# global routing overflowed along its west edge.
+# the middle, and at the pixel port one block of the normalizer and the
+# output FIFO, with the drain bus register along its west edge
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export SPINE_CENTRE_CELLS = u_config_fetch.weight* u_config_fetch.highlight_gain*
 export SPINE_CENTRE_WIDTH = 40
-export SPINE_EAST_CELLS = u_normalize.*
-export SPINE_EAST_UTILIZATION = 0.5
-export SPINE_EAST_MARGIN = 30
+export SPINE_EAST_CELLS = u_normalize.* u_output_fifo.*
+export SPINE_DRAIN_CELLS = u_drain_control.drain_data*
+export SPINE_EAST_UTILIZATION = 0.6
+export SPINE_EAST_MARGIN = 4
 
 # Power mesh up to M9, joined to the tiles' M5 straps
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

@@ -64,14 +64,25 @@ set half_width [expr {round($::env(SPINE_CENTRE_WIDTH) * $dbu / 2)}]
 set centre [expr {($rows_left + $rows_right) / 2}]
 make_guide spine_centre $cells [expr {$centre - $half_width}] $rows_bottom [expr {$centre + $half_width}] $rows_top
 
-# Keep the normalizer together at the east end, west of the room left for
-# the output FIFO, in a guide sized from its cells' area
-set cells [find_cells $::env(SPINE_EAST_CELLS)]
-set area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+# Length of spine that cells take at a utilization
+proc guide_length {cells utilization height} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {round($area / $height / $utilization)}]
 }
-set length [expr {round($area / ($rows_top - $rows_bottom) / $::env(SPINE_EAST_UTILIZATION))}]
+
+# Keep the normalizer, the composite and the output FIFO in one block at the
+# pixel port, with the drain bus register along its west edge, so that the
+# drain bus ends where the normalizer starts.
+set height [expr {$rows_top - $rows_bottom}]
+set utilization $::env(SPINE_EAST_UTILIZATION)
+set east_cells [find_cells $::env(SPINE_EAST_CELLS)]
+set drain_cells [find_cells $::env(SPINE_DRAIN_CELLS)]
 set east_high [expr {$rows_right - round($::env(SPINE_EAST_MARGIN) * $dbu)}]
-make_guide spine_east $cells [expr {$east_high - $length}] $rows_bottom $east_high $rows_top
+set east_low [expr {$east_high - [guide_length $east_cells $utilization $height]}]
+set drain_low [expr {$east_low - [guide_length $drain_cells $utilization $height]}]
+make_guide spine_east $east_cells $east_low $rows_bottom $east_high $rows_top
+make_guide spine_drain $drain_cells $drain_low $rows_bottom $east_low $rows_top
