@@ -36,6 +36,36 @@ proc scan_clock_port {iterm} {
   return ""
 }
 
+# Name the clock gate nearest above a clock pin, through buffers and
+# inverters, or return an empty string for a register on the free clock
+proc scan_clock_gate {iterm} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getBTermCount]} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
 # Remove a net that drives nothing, with the tie cells, buffers and
 # inverters that fed only it
 proc scan_remove_dead {net} {
@@ -122,16 +152,36 @@ proc scan_serpentine {records flip scale} {
   return $order
 }
 
-# Weigh the Manhattan distances along records {inst along depth weight}.
-# Each link counts with the larger weight of its two ends.
+# Weigh the Manhattan distances along records {inst along depth weight gate}.
+# Each link counts with the larger weight of its two ends, and a link
+# between two clock gates' registers adds the gate penalty.
 proc scan_path_cost {records} {
   set cost 0.0
   foreach from [lrange $records 0 end-1] to [lrange $records 1 end] {
-    lassign $from - ax ay aw
-    lassign $to - bx by bw
+    lassign $from - ax ay aw ag
+    lassign $to - bx by bw bg
     set cost [expr {$cost + max($aw, $bw) * (abs($ax - $bx) + abs($ay - $by))}]
+    if {$ag ne $bg} {
+      set cost [expr {$cost + $::scan_gate_penalty}]
+    }
   }
   return $cost
+}
+
+# Order records by clock gate within bins across the depth. The bins follow
+# each other outward, the registers of one gate follow each other within a
+# bin, and each gate's run is a serpentine of its own.
+proc scan_by_gate {records flip scale bin} {
+  set clusters [dict create]
+  foreach record $records {
+    set key [list [expr {int([lindex $record 2] / $bin)}] [lindex $record 4]]
+    dict lappend clusters $key $record
+  }
+  set order {}
+  foreach key [lsort -integer -index 0 [lsort -index 1 [dict keys $clusters]]] {
+    lappend order {*}[scan_serpentine [dict get $clusters $key] $flip $scale]
+  }
+  return $order
 }
 
 # Shorten a path of records between its fixed first and last record by
@@ -141,20 +191,21 @@ proc scan_untangle {records window} {
   for {set pass 0} {$pass < 4} {incr pass} {
     set improved 0
     for {set i 0} {$i < $last - 2} {incr i} {
-      lassign [lindex $records $i] - ax ay aw
-      lassign [lindex $records [expr {$i + 1}]] - bx by bw
+      lassign [lindex $records $i] - ax ay aw ag
+      lassign [lindex $records [expr {$i + 1}]] - bx by bw bg
       set limit [expr {min($i + $window, $last - 1)}]
       for {set j [expr {$i + 2}]} {$j <= $limit} {incr j} {
-        lassign [lindex $records $j] - cx cy cw
-        lassign [lindex $records [expr {$j + 1}]] - dx dy dw
+        lassign [lindex $records $j] - cx cy cw cg
+        lassign [lindex $records [expr {$j + 1}]] - dx dy dw dg
         set saving [expr {max($aw, $bw) * (abs($ax - $bx) + abs($ay - $by)) \
           + max($cw, $dw) * (abs($cx - $dx) + abs($cy - $dy)) \
           - max($aw, $cw) * (abs($ax - $cx) + abs($ay - $cy)) \
-          - max($bw, $dw) * (abs($bx - $dx) + abs($by - $dy))}]
+          - max($bw, $dw) * (abs($bx - $dx) + abs($by - $dy)) \
+          + $::scan_gate_penalty * (($ag ne $bg) + ($cg ne $dg) - ($ag ne $cg) - ($bg ne $dg))}]
         if {$saving > 0} {
           set first [expr {$i + 1}]
           set records [lreplace $records $first $j {*}[lreverse [lrange $records $first $j]]]
-          lassign [lindex $records $first] - bx by bw
+          lassign [lindex $records $first] - bx by bw bg
           set improved 1
         }
       }
@@ -192,6 +243,16 @@ if {[info exists ::env(SCAN_CHAIN_CRITICAL_SLACK)]} {
   set critical_slack $::env(SCAN_CHAIN_CRITICAL_SLACK)
 }
 set critical_weight 10
+
+# Where a level asks for it, keep the registers of each clock gate together
+# along a chain. A link from one gate's registers to another's crosses two
+# branches of the tree and needs hold buffers for their skew.
+set ::scan_gate_penalty 0
+set gate_bin 0
+if {[info exists ::env(SCAN_CHAIN_GATE_BIN)]} {
+  set gate_bin [expr {$::env(SCAN_CHAIN_GATE_BIN) * $dbu}]
+  set ::scan_gate_penalty [expr {$::env(SCAN_CHAIN_GATE_PENALTY) * $dbu}]
+}
 
 # Collect the scan flops by clock domain
 set domains [dict create]
@@ -239,6 +300,7 @@ if {[sta::liberty_libraries_exist]} {
 set chain $first_chain
 set total_length 0.0
 set total_flops 0
+set total_crossings 0
 set lines {}
 foreach clock $clocks count $counts {
   set flops [dict get $domains $clock]
@@ -286,7 +348,8 @@ foreach clock $clocks count $counts {
     set x [expr {$x + [$master getWidth] / 2}]
     set y [expr {$y + [$master getHeight] / 2}]
     set weight [expr {[dict exists $weights $inst] ? [dict get $weights $inst] : 1}]
-    lappend records [list $inst {*}[scan_edge_point $edge $die $x $y] $weight]
+    set gate [expr {$gate_bin > 0 ? [scan_clock_gate [$inst findITerm CLK]] : ""}]
+    lappend records [list $inst {*}[scan_edge_point $edge $die $x $y] $weight $gate]
   }
   set stripes [scan_split [lsort -real -index 1 $records] $count]
 
@@ -294,8 +357,8 @@ foreach clock $clocks count $counts {
   set chain_ends {}
   foreach entry $ports {
     lassign $entry index in_bterm in_x in_y out_bterm out_x out_y
-    set in_record [list $in_bterm {*}[scan_edge_point $edge $die $in_x $in_y] 1]
-    set out_record [list $out_bterm {*}[scan_edge_point $edge $die $out_x $out_y] 1]
+    set in_record [list $in_bterm {*}[scan_edge_point $edge $die $in_x $in_y] 1 ""]
+    set out_record [list $out_bterm {*}[scan_edge_point $edge $die $out_x $out_y] 1 ""]
     set middle [expr {([lindex $in_record 1] + [lindex $out_record 1]) / 2.0}]
     lappend chain_ends [list $index $in_record $out_record $middle]
   }
@@ -318,9 +381,17 @@ foreach clock $clocks count $counts {
     set best_cost 0.0
     foreach scale {0.5 0.7 1.0 1.4 2.0} {
       foreach out_flip {0 1} {
-        set outward [scan_serpentine [lindex $lanes 0] $out_flip $scale]
+        if {$gate_bin > 0} {
+          set outward [scan_by_gate [lindex $lanes 0] $out_flip $scale $gate_bin]
+        } else {
+          set outward [scan_serpentine [lindex $lanes 0] $out_flip $scale]
+        }
         foreach back_flip {0 1} {
-          set back [lreverse [scan_serpentine [lindex $lanes 1] $back_flip $scale]]
+          if {$gate_bin > 0} {
+            set back [lreverse [scan_by_gate [lindex $lanes 1] $back_flip $scale $gate_bin]]
+          } else {
+            set back [lreverse [scan_serpentine [lindex $lanes 1] $back_flip $scale]]
+          }
           set path [list $in_record {*}$outward {*}$back $out_record]
           set cost [scan_path_cost $path]
           if {$best eq {} || $cost < $best_cost} {
@@ -410,9 +481,24 @@ foreach clock $clocks count $counts {
       lappend points [scan_edge_point $edge $die [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
     }
     lappend points [lrange $out_record 1 2]
-    set length [expr {[scan_path_cost [lmap point $points {list {} {*}$point 1}]] / $dbu}]
-    lappend lines [list $index [format "scan: chain %d on %s, %d flops, %.1f um from scan_in\[%d\] to scan_out\[%d\]" \
-      $index $clock [llength $order] $length $index $index]]
+    set penalty $::scan_gate_penalty
+    set ::scan_gate_penalty 0
+    set length [expr {[scan_path_cost [lmap point $points {list {} {*}$point 1 {}}]] / $dbu}]
+    set ::scan_gate_penalty $penalty
+    set crossings 0
+    if {$gate_bin > 0} {
+      set gates [lmap inst $order {scan_clock_gate [$inst findITerm CLK]}]
+      foreach from [lrange $gates 0 end-1] to [lrange $gates 1 end] {
+        incr crossings [expr {$from ne $to}]
+      }
+    }
+    incr total_crossings $crossings
+    set line [format "scan: chain %d on %s, %d flops, %.1f um from scan_in\[%d\] to scan_out\[%d\]" \
+      $index $clock [llength $order] $length $index $index]
+    if {$gate_bin > 0} {
+      append line ", $crossings links between clock gates"
+    }
+    lappend lines [list $index $line]
     set total_length [expr {$total_length + $length}]
     incr total_flops [llength $order]
   }
@@ -423,4 +509,8 @@ foreach clock $clocks count $counts {
 foreach line [lsort -integer -index 0 $lines] {
   puts [lindex $line 1]
 }
-puts [format "scan: %d chains, %d flops, %.1f um" [expr {$chain - $first_chain}] $total_flops $total_length]
+set line [format "scan: %d chains, %d flops, %.1f um" [expr {$chain - $first_chain}] $total_flops $total_length]
+if {$gate_bin > 0} {
+  append line ", $total_crossings links between clock gates"
+}
+puts $line

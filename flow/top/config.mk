@@ -72,6 +72,11 @@ export SCAN_CHAIN_FIRST = 112
 export SCAN_CHAIN_MAX_LENGTH = 800
 export SCAN_CHAIN_NOT_LAST = *sync.first_stage*
 
+# Keep each clock gate's registers together along a chain within bins of
+# 60 um, and count a link between two gates' registers as 100 um of wire
+export SCAN_CHAIN_GATE_BIN = 60
+export SCAN_CHAIN_GATE_PENALTY = 100
+
 # The reset synchronizers assert asynchronously, and no ASAP7 scan flop has a
 # reset pin, so their flops stay off the chains. Both resets are held
 # inactive during shift and capture.
