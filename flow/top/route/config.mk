@@ -20,6 +20,8 @@ export HOLD_BUFFER_PERCENT = 60
 # repaired by the hook after it, not by the flow's own steps.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_DIR)/layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_SLEW_MARGIN = 10
+export GRT_CAP_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_DIR)/global_route.tcl
 

@@ -1,12 +1,13 @@
 # Timing repair and antennas at global route
 
-# Repair setup and hold on the global routes, and route the touched nets
-# again. The flow's own repair also fixes slew and capacitance first, which
-# buffered so many long spine nets that the routing overflowed.
+# Repair slew and capacitance with a margin, then setup and hold, on the
+# global routes, and route the touched nets again. Repairing the limits
+# here leaves them to the routed top's ECO only where the routes differ.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
