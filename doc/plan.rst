@@ -239,7 +239,11 @@ spine by script before the repair steps.
 The flow swaps the flops for scan flops after the floorplan, and keeps
 ``DFFHQx4`` out of the netlist because it has no scan version. After a first
 global placement it splits the flops of each clock into stripes that run back
-from the pin edge and chains each stripe in a serpentine. The top's ten core
+from the pin edge and chains each stripe in a serpentine. In the top, a link
+between the registers of two clock gates crosses two branches of the tree and
+needs hold buffers for their skew, so the top's stitcher keeps each gate's
+registers together within bins of 60 um along the spine and counts a change
+of gate as 100 um of wire. The top's chains then have 1,150 such links. The top's ten core
 chains hold 7,004 flops and the ring chain 341. The floorplan check verifies
 the chain count and lengths of each placed level, and the shift simulation
 passes a pattern through every chain of the placed netlists (``make
@@ -297,43 +301,64 @@ Signals use M2 to M5 and the clock M4 and M5.
 Top
 ~~~
 
-The top die is 596 x 288 um with its core 1.08 um inside the edge. The tiles
+The top die is 596 x 300 um with its core 1.08 um inside the edge. The tiles
 are placed as follows, with tile pair ``k`` at x = 9.936 + 73.008k um:
 
 =========  =========================  ===========  ================  ===============
 Row        Instances                  Orientation  y (um)            Pin edge
 =========  =========================  ===========  ================  ===============
-North      u_tile_0, 2, ..., 14       R0           157.95 to 285.93  south, on spine
-Spine      top logic                  .            129.87 to 157.95  .
+North      u_tile_0, 2, ..., 14       R0           169.83 to 297.81  south, on spine
+Spine      top logic                  .            129.87 to 169.83  .
 South      u_tile_1, 3, ..., 15       MX           1.89 to 129.87    north, on spine
 =========  =========================  ===========  ================  ===============
 
 The channels between tiles are 7.938 um wide (12 um at most) and hold the
 top's power straps and no logic, because the rows stop 4 um short of a tile.
-The west and east margins of 9.94 um hold the port buffers.
+The west and east margins of 9.94 um hold the port buffers. The spine's
+height of 40 um is derived under Top outline and spine.
 
-The spine is left to the placer with two guides. The registers that drive the
-tiles' configuration pins sit in a 40 um guide in the middle of the spine,
-because the tiles give these static wires less than half a period, which does
-not reach from the west end to the east tiles. The normalizer sits in a guide
-at the east end, sized for 60% utilization and ending 30 um short of the east
-end of the rows. The output FIFO is left to the placer, which met the pixel
-budgets better than a guide of its own.
+The spine is left to the placer with three guides, which are released before
+the clock tree:
+
+==================  ==========================================  ====================
+Guide               Cells                                       x (um)
+==================  ==========================================  ====================
+Configuration       registers that drive the tiles' cfg_ pins   278 to 318
+Drain register      the drain bus register (288 flops)          461.8 to 466.4
+East block          normalizer, composite and output FIFO       466.4 to 590.9
+==================  ==========================================  ====================
+
+The configuration registers sit in the middle of the spine, because the
+tiles give these static wires less than half a period, which does not reach
+from the west end to the east tiles. The normalizer, the composite and the
+output FIFO form one block at the pixel port, sized for 60% utilization of
+their own cells over the full spine height and ending 4 um short of the east
+end of the rows. The drain bus register lines the block's west edge, so the
+drain bus ends where the normalizer begins and the pixel data leaves the
+block beside its pins. Each guide is sized from the area of its cells, found
+by name.
 
 The tap stream, ring ports, clocks and resets have their pins on the west
-edge, and the pixel output and scan ports on the east edge, all on M4 and M6
-between y = 130.87 and 156.95 um, 1 um inside the spine. The top routes
-signals on M2 to M7 and its clocks on M4 to M7. Over the tiles it has only M6
-and M7, because the tiles use up to M5. M8 and M9 carry power only.
+edge, and the pixel output and ``scan_en`` on the east edge, all on M4 and M6
+between y = 130.87 and 168.83 um, 1 um inside the spine. The scan ports of
+each tile chain sit on the edge nearer its tile, so chains 0 to 55 (tiles 0
+to 7) have their pins on the west edge, and chains 56 to 111 and the top's
+own chains 112 to 122 on the east edge. The pin script finds the tile of
+each scan port through its net.
 
-The middle of the spine, where the drain buses converge on the normalizer,
-is the most crowded part of the top, and the nets that the router takes
-round it carry the last timing and slew misses. The ECO stage on the routed
-top therefore runs one round of OpenROAD repair for the slew of the scan
-enable tree and of the nets over the limit, then the router's own repair of
-the routed design for setup and hold, and last routes again, with a bound
-on their length, the nets that still miss the slew limit (run record *ECO
-of the routed top*).
+The top routes signals on M2 to M7 and its clocks on M4 to M7. Over the
+tiles it has only M6 and M7, because the tiles use up to M5. M8 and M9 carry
+power only. The router chooses the layer of each net, with the reserve per
+layer set before global route. Keeping the nets longer than 60 um on M6 and
+M7, or on M4 to M7, was tried and left detailed routing with over 100,000
+shorts at the tile pins (run record *Spine of the top*).
+
+Global route repairs slew and capacitance with a 10% margin before it repairs
+setup and hold, so that the ECO stage on the routed top only mends what the
+detailed routes changed. That stage runs the router's own repair of the
+routed design for setup and hold, then one round of OpenROAD repair for slew,
+and last routes again, with a bound on their length, the nets that still miss
+the slew limit (run record *ECO of the routed top*).
 
 Power grid
 ----------
@@ -409,7 +434,7 @@ period (47 ps) of that mean. Minimum delays are 0 at every port.
      - clock of the chain
      - 4 ns in shift, 100 ps in func
      - 5.97 ns in shift, 813 ps in func (core chains)
-     - chain ends anywhere along the spine
+     - pins on the edge nearer the chain's tile
    * - scan_en
      - core_clk in the layout flow
      - 100 ps
@@ -434,7 +459,7 @@ tile pin, so the period is split in half between the top and the tile.
 
 The top's scan ports carry data only in shift, so test access gets 40% of the
 10 ns period there. In func the outside keeps 100 ps, so that a tile's chain
-may run the length of the spine to the east pins within one core period.
+may run half the length of the spine to its pins within one core period.
 ``scan_en`` is static in func and changes only at the shift period, so the
 layout flow times it against the core clock just to build its buffer tree. The
 tree takes about 500 ps from the east pin to the far end of the spine, which
@@ -512,38 +537,53 @@ Top outline and spine
 .. code-block:: text
 
    width   8 tiles x 65.07 + 7 channels x 7.938 = 576.13 um, with 9.94 um margins    = 596 um
-   height  2 tiles x 127.98 + spine of 28.08   = 284.04 um, with 1.89 and 2.07 um margins = 288 um
+   height  2 tiles x 127.98 + spine of 39.96   = 295.92 um, with 1.89 and 2.19 um margins = 300 um
+   die     596 x 300 um = 178,800 um2, within the 180,000 um2 goal, 1.99:1
 
 The column pitch of 73.008 um is 169 steps of 0.432 um, the smallest step that
 keeps a tile's M3 and M5 pins on the top's tracks in both orientations, so the
-channel of 8 um comes out at 7.938 um. The spine is 104 rows of 0.27 um.
+channel of 8 um comes out at 7.938 um. The spine is 148 rows of 0.27 um.
 
-The top's own logic came out at 26,285 cells at synthesis against the 20,000
-of the estimate, mostly in the normalizer's twelve 20 x 12 products (about
-14,750 cells). Placed, it has 32,324 cells and 1,319 tap cells with 5,279 um2
-in the top's 15,392 um2 of rows, a utilization of 34.3% (``make place-top``).
-That leaves room for the repeaters and the clock trunk.
+The spine's height comes from two counts, the horizontal tracks that the long
+wires need along it and the rows that the top's own cells need. The long wires
+are counted at the busiest section, the west edge of the east block
+(x = 462 um), where the drain buses arrive and the broadcast still runs to
+the last two pairs:
 
 .. code-block:: text
 
-   M4 tracks across the 28.08 um spine, 48 nm pitch    585
-   M6 tracks across the 28.08 um spine, 64 nm pitch    438
-   horizontal tracks                                 1,023
+   broadcast taps, valid, row and beat                       149
+   drain buses, north and south                              288
+   scan of tiles 8 to 13 (east pins), top chains' lanes      84 + 20
+   configuration 50, credits 16, drain request 8, reset 1     75
+   long wires                                                616
 
-   long wires at the busiest section: broadcast 149, drain bus 288,
-   scan 224, configuration 50, credits 16, drain request 8, reset 1  = 736 (72%)
+   M4 tracks a um (48 nm pitch) + M6 tracks a um (64 nm)     20.8 + 15.6 = 36.5
+   long wires on at most half the tracks                     616 / 0.5 / 36.5 = 33.8 um
 
-That is too full beside the spine's own logic, so let the router take the long
-buses onto M6 over the tile rows, where the 256 um of the two rows add about
-4,000 tracks.
+The other half stays for the spine's own logic and the ways down to the tile
+pins. The top's own logic came out at 26,087 cells and 4,109 um2 at
+synthesis, and the routed top of the 28 um spine held 52,825 cells and
+7,571 um2. At the 40% that leaves room for the repair after routing, that
+asks for 18,900 um2 of rows, or 33.7 um over the 562 um of spine rows. Both
+counts ask for about 34 um, and the spine is 40 um, which takes the long
+wires to 42% of the horizontal tracks (72% in the spine of 28 um) and keeps
+room for growth within the die goal.
+
+.. code-block:: text
+
+   M4 tracks across the 39.96 um spine, 48 nm pitch    832
+   M6 tracks across the 39.96 um spine, 64 nm pitch    624
+   horizontal tracks                                 1,456
+   long wires at the busiest section                   616 (42%)
 
 The top pins fit within the spine's y range:
 
 .. code-block:: text
 
-   pin slots at every second M4 and M6 track in 26.08 um   475
-   west: clocks and resets 4, tap 162, ring 68    = 234    49% of the slots
-   east: pixel 62, scan 247                       = 309    65% of the slots
+   pin slots at every second M4 and M6 track in 37.96 um   691
+   west: clocks and resets 4, tap 162, ring 68, scan 112   = 346    50% of the slots
+   east: pixel 62, scan 134, scan_en 1                     = 197    29% of the slots
 
 Throughput
 ~~~~~~~~~~
