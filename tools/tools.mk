@@ -15,6 +15,12 @@ FLOW_TOOL_ARGS += CTS_TOOL_ARGS='-max_skew 60'
 ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 FLOW_TOOL_ARGS += ROUTED_REPAIR_TCL=$(PROJECT_DIR)/$(ROUTED_REPAIR_HOOK)
 
+# The router buffers nets into or over hardened blocks for the noise that
+# their neighbours could couple in, which no sign-off limit asks for. At the
+# top that took about 8,000 buffers at global route, so the top's global
+# route turns it off by this hook.
+TOP_FLOW_TOOL_ARGS := REPAIR_SETTINGS_TCL=$(PROJECT_DIR)/tools/repair_settings.tcl
+
 # Liberty of the equivalence check: the slow corner in LVT and in SLVT, which repair may use
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
