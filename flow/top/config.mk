@@ -46,6 +46,7 @@ export SPINE_EAST_CELLS = u_normalize.* u_output_fifo.*
 export SPINE_DRAIN_CELLS = u_drain_control.drain_data*
 export SPINE_EAST_UTILIZATION = 0.6
 export SPINE_EAST_MARGIN = 4
+export SPINE_DRAIN_UTILIZATION = 0.3
 
 # Power mesh up to M9, joined to the tiles' M5 straps
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

@@ -83,6 +83,6 @@ set east_cells [find_cells $::env(SPINE_EAST_CELLS)]
 set drain_cells [find_cells $::env(SPINE_DRAIN_CELLS)]
 set east_high [expr {$rows_right - round($::env(SPINE_EAST_MARGIN) * $dbu)}]
 set east_low [expr {$east_high - [guide_length $east_cells $utilization $height]}]
-set drain_low [expr {$east_low - [guide_length $drain_cells $utilization $height]}]
+set drain_low [expr {$east_low - [guide_length $drain_cells $::env(SPINE_DRAIN_UTILIZATION) $height]}]
 make_guide spine_east $east_cells $east_low $rows_bottom $east_high $rows_top
 make_guide spine_drain $drain_cells $drain_low $rows_bottom $east_low $rows_top

@@ -11,7 +11,7 @@ TOP_REPORTS := build/bkr_top/reports
 TOP_FLOW_FILES := $(addprefix flow/top/,config.mk floorplan.tcl tiles.tcl regions.tcl tapcell.tcl pdn.tcl pins.tcl scan_tree.tcl repair.tcl) \
   flow/common/asap7.mk flow/common/scan.tcl flow/common/scan_stitch.tcl
 
-top_flow_make = $(call flow_make,top)
+top_flow_make = $(call flow_make,top) $(TOP_FLOW_TOOL_ARGS)
 
 .PHONY: place-top check-floorplan-top view-top
 

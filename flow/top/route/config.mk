@@ -16,6 +16,10 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/bkr_top.flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 60
 
+# Setup margin of the repairs before routing, so that the routed top reaches
+# its ECO with the ECO's margin already in hand
+export SETUP_SLACK_MARGIN = 20
+
 # Global route with a smaller reserve on the layers. Timing and antennas are
 # repaired by the hook after it, not by the flow's own steps.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_DIR)/layers.tcl
@@ -26,13 +30,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_DIR)/global_route.tcl
 
 # Margins and rounds of the timing ECO on the routed top. Sign-off's
-# extraction read setup about 17 ps worse than the ECO's own. Where the tool
+# extraction read setup about 6 ps worse than the ECO's own on the top with
+# the 40 um spine (17 ps on the crowded spine of 28 um). Where the tool
 # settings give the router's own repair, it runs first and ECO_ROUNDS counts
 # the OpenROAD rounds that then repair the slew of the scan enable tree and
 # of the nets over the limit. Otherwise ECO_ROUNDS counts OpenROAD rounds of
 # slew, setup and hold repair; a second such round met setup but left its
 # new slew buffers on wires further over the limit.
-export ECO_SETUP_MARGIN = 30
+export ECO_SETUP_MARGIN = 15
 export ECO_SLEW_MARGIN = 10
 export ECO_ROUNDS = 1
 

@@ -3,6 +3,9 @@
 # Repair slew and capacitance with a margin, then setup and hold, on the
 # global routes, and route the touched nets again. Repairing the limits
 # here leaves them to the routed top's ECO only where the routes differ.
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
