@@ -87,7 +87,8 @@ $(TOP_RESULTS)/3_place.sdc:
 	@echo "cts-top: the top is not placed yet, run make place-top first"
 	@exit 1
 
-$(TOP_CTS): $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) flow/top/route/prepare_cts.tcl flow/top/route/cts_repair.tcl
+$(TOP_CTS): $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) flow/top/route/prepare_cts.tcl flow/top/route/cts_repair.tcl \
+  flow/common/buffer_outputs.tcl
 	start=$$(date +%s); \
 	  $(top_flow_make) $(call TOP_FLOW_DONE,3_place.odb 3_place.sdc) do-cts 2>&1 | tee build/bkr_top/cts.log; \
 	  echo "cts-top: $$(( $$(date +%s) - start )) s" | tee build/bkr_top/cts.time

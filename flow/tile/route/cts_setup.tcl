@@ -26,19 +26,6 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TILE_HOLD_MARGIN)
 # value is over twice the resistance of M5 and inflates the tree.
 set_wire_rc -clock -layer M5
 
-# Buffer the outputs that the scan chains drive. The flow buffers ports
-# before the chains are stitched, while scan_out is still tied off.
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set index [incr buffered]
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer_$index -net_name port_net_$index
-}
-puts "cts: $buffered output ports buffered"
+# Buffer the outputs that the scan chains drive
+source $::env(PROJECT_DIR)/flow/common/buffer_outputs.tcl
+puts "cts: [buffer_scan_outputs $block] output ports buffered"

@@ -117,6 +117,21 @@ proc slow_net_names {} {
   return [dict keys $names]
 }
 
+# Least slew slack as a percentage of its limit. Sign-off's extraction reads
+# slews up to 1% above this one, so the repair also runs for pins within the
+# slew margin of their limit.
+proc slew_headroom {} {
+  with_output_to_variable text {report_check_types -max_slew}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+(\S+)\s+\S+\s+(\S+)\s+\((MET|VIOLATED)\)} $line -> limit slack]} {
+      set headroom [expr {100.0 * $slack / $limit}]
+      puts [format "eco: slew headroom %.1f%%" $headroom]
+      return $headroom
+    }
+  }
+  error "eco: no slew check in the timing report"
+}
+
 extract_all_corners $spef
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   # The router's own repair of the routed design first, which repairs and
@@ -125,7 +140,7 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   # Nets still over the limit after that are routed again with a bound on
   # their length.
   source $::env(ROUTED_REPAIR_TCL)
-  if {[failing_ends] > 0} {
+  if {[failing_ends] > 0 || [slew_headroom] < $::env(ECO_SLEW_MARGIN)} {
     puts "eco: the router's repair"
     unset_dont_touch [get_nets scan_en*]
     unset_dont_touch [get_cells scan_en_*]

@@ -32,3 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock gates: $swapped swapped to $::env(CLOCK_GATE_CELL)"
+
+# Buffer the outputs that the top's own scan chains drive
+source $::env(PROJECT_DIR)/flow/common/buffer_outputs.tcl
+puts "Output ports: [buffer_scan_outputs $block] buffered"
