@@ -175,3 +175,4 @@ early-netlists: $(TILE_DEF) $(TOP_SYNTH)/bkr_top.v $(TILE_VIEWS)/bkr_tile.lef
 -include tests/reset/reset.mk
 -include scripts/flat_timing.mk
 -include signoff.mk
+-include flow/handoff/handoff.mk

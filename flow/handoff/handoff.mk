@@ -1,0 +1,117 @@
+# Hand-off views of both levels
+
+HANDOFF := build/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+TILE_SIGNOFF := build/signoff/bkr_tile
+TOP_SIGNOFF := build/signoff/bkr_top
+HANDOFF_SCRIPTS := flow/handoff/load_routed.tcl
+handoff_commit = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bkr_tile.gds bkr_top.gds bkr_tile.lef bkr_top.lef bkr_tile.v bkr_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),bkr_tile_$(corner).lib bkr_top_$(corner).lib bkr_tile_$(corner).spef bkr_top_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),bkr_tile.$(mode).sdc bkr_top.$(mode).sdc))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.csv
+
+# The sign-off runs of make signoff leave the extraction of each corner
+$(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json:
+	@echo "handoff: $@ is missing, sign the level off first (make signoff)"
+	@exit 1
+
+# Layouts, abstracts and the tile's models as built
+$(HANDOFF)/bkr_tile.gds: $(TILE_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bkr_top.gds: $(TOP_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bkr_tile.lef: $(TILE_VIEWS)/bkr_tile.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bkr_top.lef: $(TOP_VIEWS)/bkr_top.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bkr_tile_%.lib: $(TILE_VIEWS)/bkr_tile.lef
+	mkdir -p $(@D)
+	cp $(TILE_VIEWS)/bkr_tile_$*.lib $@
+
+# Routed netlists with scan, and the sign-off extraction of each corner
+$(HANDOFF)/bkr_tile.v: $(TILE_VIEWS)/bkr_tile.lef
+	mkdir -p $(@D)
+	cp $(TILE_VIEWS)/bkr_tile.v $@
+
+$(HANDOFF)/bkr_top.v: $(TOP_FINAL_DEF)
+	mkdir -p $(@D)
+	cp build/bkr_top/bkr_top.final.v $@
+
+$(HANDOFF)/bkr_tile_%.spef: $(TILE_SIGNOFF)/report.json
+	mkdir -p $(@D)
+	cp $(TILE_SIGNOFF)/parasitics/$*.spef $@
+
+$(HANDOFF)/bkr_top_%.spef: $(TOP_SIGNOFF)/report.json
+	mkdir -p $(@D)
+	cp $(TOP_SIGNOFF)/parasitics/$*.spef $@
+
+# Stand-alone SDC of each level and mode, read back from the project's SDC on
+# the routed netlist at the slow and the fast corner
+$(HANDOFF)/bkr_tile.%.sdc: constraints/bkr_tile.%.sdc constraints/bkr_tile.common.sdc $(HANDOFF)/bkr_tile.v \
+  $(HANDOFF)/bkr_tile_SS.spef $(HANDOFF)/bkr_tile_FF.spef flow/handoff/standalone_sdc.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_TOP=bkr_tile HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_CORNERS='SS FF' HANDOFF_LEFS= \
+	  HANDOFF_NETLIST=$(HANDOFF)/bkr_tile.v HANDOFF_SPEF=$(HANDOFF)/bkr_tile_%C.spef \
+	  HANDOFF_COMMIT=$(handoff_commit) HANDOFF_OUT=$@ \
+	  $(call run_layout_script,flow/handoff/standalone_sdc.tcl,$(HANDOFF_LOGS)/bkr_tile.$*.sdc.log)
+
+$(HANDOFF)/bkr_top.%.sdc: constraints/bkr_top.%.sdc constraints/bkr_top.common.sdc $(HANDOFF)/bkr_top.v \
+  $(HANDOFF)/bkr_top_SS.spef $(HANDOFF)/bkr_top_FF.spef $(HANDOFF)/bkr_tile_SS.lib $(HANDOFF)/bkr_tile_FF.lib \
+  $(HANDOFF)/bkr_tile.lef flow/handoff/standalone_sdc.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_TOP=bkr_top HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_CORNERS='SS FF' \
+	  HANDOFF_LEFS=$(HANDOFF)/bkr_tile.lef HANDOFF_TILE_LIB=$(HANDOFF)/bkr_tile_%C.lib \
+	  HANDOFF_NETLIST=$(HANDOFF)/bkr_top.v HANDOFF_SPEF=$(HANDOFF)/bkr_top_%C.spef \
+	  HANDOFF_COMMIT=$(handoff_commit) HANDOFF_OUT=$@ \
+	  $(call run_layout_script,flow/handoff/standalone_sdc.tcl,$(HANDOFF_LOGS)/bkr_top.$*.sdc.log)
+
+# Timing model of the whole top, one corner a session, from the functional
+# SDC without port drivers. ASAP7 has one set of extraction rules, so every
+# corner reads the same parasitics.
+$(HANDOFF)/bkr_top_%.lib: $(HANDOFF)/bkr_top.func.sdc $(HANDOFF)/bkr_top.v $(HANDOFF)/bkr_top_%.spef \
+  $(HANDOFF)/bkr_tile_%.lib $(HANDOFF)/bkr_tile.lef flow/handoff/write_model.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_TOP=bkr_top HANDOFF_CORNERS=$* HANDOFF_SDC=$< \
+	  HANDOFF_LEFS=$(HANDOFF)/bkr_tile.lef HANDOFF_TILE_LIB=$(HANDOFF)/bkr_tile_$*.lib \
+	  HANDOFF_NETLIST=$(HANDOFF)/bkr_top.v HANDOFF_SPEF=$(HANDOFF)/bkr_top_$*.spef HANDOFF_OUT=$@ \
+	  $(call run_layout_script,flow/handoff/write_model.tcl,$(HANDOFF_LOGS)/bkr_top_$*.lib.log)
+
+# List of the views: file, level, view, the file it was made from, the
+# routed database behind it, and a note
+handoff_entry = --entry '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)'
+TILE_DB := $(TILE_ECO)/6_final.odb
+TOP_DB := $(TOP_ECO)/6_final.odb
+ONE_EXTRACTION := one extraction for every corner as ASAP7 has one set of RC rules
+
+$(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --commit $(handoff_commit) --out $@ \
+	  --signoff bkr_tile $(TILE_SIGNOFF)/report.json $(TILE_GDS) --signoff bkr_top $(TOP_SIGNOFF)/report.json $(TOP_GDS) \
+	  $(call handoff_entry,bkr_tile.gds,bkr_tile,GDS,$(TILE_GDS),$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.gds,bkr_top,GDS with the tiles merged,$(TOP_GDS),$(TOP_DB),) \
+	  $(call handoff_entry,bkr_tile.lef,bkr_tile,LEF abstract,$(TILE_VIEWS)/bkr_tile.lef,$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.lef,bkr_top,LEF abstract,$(TOP_VIEWS)/bkr_top.lef,$(TOP_DB),) \
+	  $(call handoff_entry,bkr_tile.v,bkr_tile,routed netlist with scan,$(TILE_VIEWS)/bkr_tile.v,$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.v,bkr_top,routed netlist with scan,build/bkr_top/bkr_top.final.v,$(TOP_DB),) \
+	  $(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_entry,bkr_tile_$(corner).lib,bkr_tile,Liberty $(corner),$(TILE_VIEWS)/bkr_tile_$(corner).lib,$(TILE_DB),) \
+	    $(call handoff_entry,bkr_top_$(corner).lib,bkr_top,Liberty $(corner),bkr_top.v + bkr_tile_$(corner).lib + bkr_top_$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION)) \
+	    $(call handoff_entry,bkr_tile_$(corner).spef,bkr_tile,SPEF $(corner),$(TILE_SIGNOFF)/parasitics/$(corner).spef,$(TILE_DB),$(ONE_EXTRACTION)) \
+	    $(call handoff_entry,bkr_top_$(corner).spef,bkr_top,SPEF $(corner),$(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION))) \
+	  $(foreach mode,$(HANDOFF_MODES), \
+	    $(call handoff_entry,bkr_tile.$(mode).sdc,bkr_tile,SDC $(mode),constraints/bkr_tile.$(mode).sdc,$(TILE_DB),) \
+	    $(call handoff_entry,bkr_top.$(mode).sdc,bkr_top,SDC $(mode),constraints/bkr_top.$(mode).sdc,$(TOP_DB),))
+
