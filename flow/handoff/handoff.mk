@@ -13,7 +13,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bkr_tile.gds bkr_top.gds bkr_tile.lef b
   $(foreach corner,$(HANDOFF_CORNERS),bkr_tile_$(corner).lib bkr_top_$(corner).lib bkr_tile_$(corner).spef bkr_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),bkr_tile.$(mode).sdc bkr_top.$(mode).sdc))
 
-.PHONY: handoff
+.PHONY: handoff check-handoff
 handoff: $(HANDOFF)/manifest.csv
 
 # The sign-off runs of make signoff leave the extraction of each corner
@@ -115,3 +115,7 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	    $(call handoff_entry,bkr_tile.$(mode).sdc,bkr_tile,SDC $(mode),constraints/bkr_tile.$(mode).sdc,$(TILE_DB),) \
 	    $(call handoff_entry,bkr_top.$(mode).sdc,bkr_top,SDC $(mode),constraints/bkr_top.$(mode).sdc,$(TOP_DB),))
 
+# Read every view back in sta: each Liberty alone, each SDC with its netlist
+# and extraction, and the fast model against the slow one
+check-handoff: $(HANDOFF)/manifest.csv flow/handoff/check_handoff.py flow/handoff/check_views.tcl
+	python3 flow/handoff/check_handoff.py --folder $(HANDOFF)
