@@ -9,65 +9,176 @@ ISP's register ring. Inside it are sixteen hardened lane tiles
 stream rules are in the Shilka-BKR interface description, and the floorplan
 and budgets in the implementation plan.
 
-What you get
-------------
+Every figure in these notes is listed once, with the run that it comes from,
+in the table at the end (Figures).
 
-=============================  ===========  ============  =================================================
-View                           ``bkr_top``  ``bkr_tile``  Target
-=============================  ===========  ============  =================================================
-GDS                            yes          yes           ``make gds-tile``, ``gds-top``
-LEF abstract                   yes          yes           ``make views-tile``, ``views-top``
-Liberty at SS, TT and FF       no           yes           ``make views-tile``, one session a corner
-Synthesized netlist            yes          yes           ``make synth-tile``, ``synth-top``
-Placed netlist and DEF         yes          yes           ``make place-tile``, ``place-top``
-Routed netlist and SPEF        yes          yes           ``make views-tile``, ``views-top``
-SDC, modes func and shift      yes          yes           ``constraints/``
-=============================  ===========  ============  =================================================
+Views
+-----
 
-Every view comes from the routed layout of each level, and
-``make signoff`` rebuilds them all from a clean checkout. The tile's Liberty
-is written from its routed database with extracted wires and its clock
-tree, one corner a session, from an SDC without driving cells, so that the
-fast view carries the fast clock-to-output.
+``make handoff`` collects the views of both levels in ``build/handoff/``
+from the routed databases that were signed off. It runs after ``make
+signoff``, builds nothing of the layout flow again, and refuses a level
+whose sign-off run did not pass on the same GDS. ``make check-handoff``
+reads every Liberty file, and every SDC with its netlist and extraction,
+back in sta.
 
-The corners are the kit's SS, TT and FF, as the implementation plan gives
-them (Clocks and modes). No Liberty view of the whole top is planned. You
-time the block from its routed netlist and SPEF, with the tile's Liberty
-standing in for the sixteen tiles. The SDC files count every port delay
-from the mean clock arrival at the block's registers.
+==============================  =======  ==================================================
+File                            Level    Contents
+==============================  =======  ==================================================
+``bkr_top.gds``                 top      layout with the sixteen tiles merged in
+``bkr_tile.gds``                tile     layout of the tile
+``bkr_top.lef``                 top      abstract: pins, and every used layer blocked
+``bkr_tile.lef``                tile     abstract of the tile
+``bkr_top_SS.lib`` (TT, FF)     top      timing model of the whole block, func mode
+``bkr_tile_SS.lib`` (TT, FF)    tile     timing model of the tile, func mode
+``bkr_top.v``                   top      routed netlist with scan, tiles as instances
+``bkr_tile.v``                  tile     routed netlist with scan
+``bkr_top_SS.spef`` (TT, FF)    top      sign-off extraction of the top, tiles as pins
+``bkr_tile_SS.spef`` (TT, FF)   tile     sign-off extraction of the tile
+``bkr_top.func.sdc``            top      constraints of mode func
+``bkr_top.shift.sdc``           top      constraints of mode shift
+``bkr_tile.func.sdc``           tile     constraints of mode func
+``bkr_tile.shift.sdc``          tile     constraints of mode shift
+``manifest.csv``                both     each file with its level, source, routed database,
+                                         sign-off verdict, sha256 and commit
+==============================  =======  ==================================================
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). Setup is closed at SS and hold at FF and SS.
+
+You can time the block in either of two ways:
+
+- With the timing model ``bkr_top_<corner>.lib`` alone. Each model was
+  written in a session of its own corner, from the routed netlist with the
+  tile's model of the same corner standing in for the tiles and the top's
+  extraction, and from the func SDC without port drivers.
+- With ``bkr_top.v``, ``bkr_top_<corner>.spef`` and ``bkr_tile_<corner>.lib``
+  for the sixteen tiles, under ``bkr_top.func.sdc`` or
+  ``bkr_top.shift.sdc``. That is how the block was signed off.
+
+Note that ASAP7 has one set of extraction rules, so the SS, TT and FF
+extractions of a level are one and the same file, and the models of every
+corner read the same parasitics. Only the cells change between corners.
+
+The SDC files stand alone. Every delay is a number in ps, nothing is
+sourced, and the file says in its header which register its port delays
+count from (see Port budgets). The driving cells of the input ports are set
+only where ``::timing_view`` is not set. Set it before you read the SDC if
+you write a timing model from it, because a model would otherwise count the
+driver into every arc.
+
+Placement and pins
+------------------
+
+The SoC holds one instance. Place it with its west edge toward the tile
+fetcher and the ring, and its east edge against the next stage, because the
+pixel port's budget leaves room only for a short route. R0 and MX keep the
+edges as described here.
+
+All signal pins are on M4 and M6, in the middle of the west and east edges
+(y from 130.94 to 156.96 um), facing the block's spine:
+
+=====  ==========================================================  ====
+Edge   Ports                                                       Pins
+=====  ==========================================================  ====
+West   ``tap_*``, ``ring_*``, ``core_clk``, ``ring_clk``,          346
+       ``core_rst_n``, ``ring_rst_n``, ``scan_in[0:55]``,
+       ``scan_out[0:55]``
+East   ``pix_*``, ``scan_in[56:122]``, ``scan_out[56:122]``,       197
+       ``scan_en``
+=====  ==========================================================  ====
+
+``scan_in[0:55]`` and ``scan_out[0:55]`` are the chains of the western tiles
+``u_tile_0`` to ``u_tile_7``, which end on the west edge. The chains of
+``u_tile_8`` to ``u_tile_15``, the top's own chains 112 to 122 and
+``scan_en`` end on the east edge. Note that the views of the clean rebuild
+listed under Figures still have every scan pin on the east edge. The release
+rebuild moves the pins of the western chains.
+
+The block routes signals on M2 to M7 and has power straps on M8 and M9, so
+route no chip wires across it.
 
 Clocks
 ------
 
 ``core_clk`` drives the tap stream, the pixel output and the whole core.
 ``ring_clk`` drives the register ring and is asynchronous to ``core_clk``.
-Their periods in each mode are in the implementation plan (Clocks and modes).
 
-The port budgets in the implementation plan (Port budgets) count from the mean
-clock arrival at the block's port registers. Your clock tree must therefore
-deliver ``core_clk`` to the fetcher's and the consumer's registers in step
-with those registers, and ``ring_clk`` to the neighbouring ring nodes in the
-same way. Take the block's insertion delay from the routed top's sign-off report
-(``clock_arrival`` figures in ``build/signoff/bkr_top/report.json``) and
-balance to it.
+========  =============  ================  ==========  =================  ================
+Clock     Port           func              shift       Setup uncertainty  Hold uncertainty
+========  =============  ================  ==========  =================  ================
+core_clk  ``core_clk``   941 ps            10 ns       28 ps              8 ps
+ring_clk  ``ring_clk``   5 ns              10 ns       150 ps             8 ps
+========  =============  ================  ==========  =================  ================
+
+The block has its own clock tree from each clock port. Their insertion
+delay, from the port to the mean arrival at the top's own registers, is
+given for SS, TT and FF in the Figures table, once from an ideal edge at the
+pin and once with the ``BUFx2_ASAP7_75t_L`` that the SDC puts in front of
+the pin. Balance your clock tree to it, so
+that the fetcher's and the consumer's registers are clocked in step with the
+block's port registers, and the neighbouring ring nodes with its ring node.
 
 Keep ``ring_clk`` running whenever the core is to start. After every core
 reset the core fetches its configuration from the ring domain, and
 ``tap_ready`` stays low until that fetch has finished.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's
+registers, not from the clock port. In the SDC files this reference is the
+register whose arrival lies nearest that mean at SS and at FF, named with
+``-reference_pin`` and in the file's header. The budgets outside the block
+are:
+
+=================================  ========  ====================================  ==================
+Ports                              Clock     Outside the block                     Edge
+=================================  ========  ====================================  ==================
+``tap_valid``, ``tap_data``        core_clk  610 ps                                west
+``tap_ready``                      core_clk  610 ps                                west
+``pix_valid``, ``pix_data``,       core_clk  375 ps                                east
+``pix_ready``
+``ring_in_*``, ``ring_out_*``      ring_clk  2.5 ns                                west
+``scan_in``, ``scan_out``          chain's   4 ns in shift, 100 ps in func         west and east
+``core_rst_n``, ``ring_rst_n``     own       settle within one period of the       west
+                                             domain, no hold check
+``scan_en``                        .         static in func, held by case          east
+                                             analysis in both modes
+=================================  ========  ====================================  ==================
+
+Minimum delays are 0 at every port. The input ports are driven as by a
+``BUFx2_ASAP7_75t_L`` and the outputs loaded with 3 fF.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. You can
 assert either one at any time, alone or together, and release them in any
-order. The block synchronizes each one in its own domain and then uses it
-synchronously, so the domain's clock must run while the reset is released.
+order. Each one is synchronized by two flops in its own domain and then used
+synchronously, so the domain's clock must run while the reset is released,
+and each reset must be held low for at least two rising edges of its own
+clock.
+
+============  ==========  =========================================================
+Domain        Reset port  Sequence after the port rises
+============  ==========  =========================================================
+core          core_rst_n  The synchronizers at the west end and at the pixel port
+                          release on the second core clock edge. The top's logic
+                          stays in reset eight cycles longer, the reset then runs
+                          along the spine to every tile, and the core fetches its
+                          configuration from the ring domain. ``tap_ready`` and
+                          ``pix_valid`` stay low until every tile has left reset
+                          and the core holds the configuration.
+ring          ring_rst_n  The synchronizer releases on the second ring clock edge.
+                          ``ring_in_ready`` and ``ring_out_valid`` are low until
+                          then, and the staging, pending and committed sets hold
+                          their defaults.
+============  ==========  =========================================================
+
 A core reset alone discards every block in flight and keeps the ring
 registers. A ring reset alone restores the default configuration in the ring
 node and leaves the core rendering with the configuration that it holds.
-
-After a core reset
-------------------
 
 The renderer counts tap beats from reset and sends no block header, so the
 fetcher and the consumer must follow the block framing across every core
@@ -78,9 +189,7 @@ reset:
   after the reset is beat 0.
 - The consumer drops any partial block and takes the first ``pix_valid`` beat
   after the reset as beat 0 of a block.
-- ``tap_ready`` stays low until every tile has left reset and the core holds
-  its configuration. Blocks that were in flight are lost, so send them again
-  if you need them.
+- Blocks that were in flight are lost, so send them again if you need them.
 
 Drive the fetcher's and the consumer's framing reset from the same source as
 ``core_rst_n``, so that neither can miss a reset of the block. Note that
@@ -90,22 +199,55 @@ core waits for the earlier blocks to leave and fetches the new configuration.
 Register ring
 -------------
 
-The node's number is the package constant ``RING_NODE_ID``, and no other
-node on the ring may use it. Both sides use valid and ready on
-``ring_clk``:
+The node's number is the package constant ``RING_NODE_ID`` (4'hB), and no
+other node on the ring may use it. Both sides use valid and ready on
+``ring_clk``, with 2.5 ns outside the block in each direction:
 
-- ``ring_in_ready`` comes from a flop and is low while the node is in reset.
-  The upstream node must hold its word until ``ring_in_ready`` is high.
-- The node holds a word on ``ring_out_*`` until the downstream node raises
-  ``ring_out_ready``.
-- Every word leaves in the order it came in. A word for this node leaves with
-  its done bit set, and a read carries the register value back in the data
-  field.
+===================  ===  ==========================================================
+Port                 Dir  Behaviour
+===================  ===  ==========================================================
+``ring_in_valid``    in   a word from the upstream node is offered
+``ring_in_data``     in   the word, held until ``ring_in_ready`` is high
+``ring_in_ready``    out  this node takes the word, from a flop, low in ring reset
+``ring_out_valid``   out  a word to the downstream node, low in ring reset
+``ring_out_data``    out  the word, held until ``ring_out_ready`` is high
+``ring_out_ready``   in   the downstream node takes the word
+===================  ===  ==========================================================
 
-To program the block, write the registers, which go to the staging set, and
-then commit them through ``CTRL``, whose read bits show how far the commit
-has got (interface description, Registers). The latency of a word through
-the node is planned as a figure from the testbench.
+Every word leaves in the order it came in. A word for this node leaves with
+its done bit set, and a read carries the register value back in the data
+field. To program the block, write the registers, which go to the staging
+set, and then commit them through ``CTRL``, whose read bits show how far the
+commit has got (interface description, Registers).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power switch. Its
+supply pins are its M9 straps, 1.6 um wide across the whole height of the
+block, each net on a 10.8 um pitch (``VDD`` at x = 6.68 + 10.8k um, ``VSS``
+at x = 4.08 + 10.8k um, 55 straps each).
+
+The specification allows a static drop of 3% on each rail inside the block,
+shared between the levels: 1.0% in a tile from its own M5 pins, and 2.0% in
+the top from its M9 pins down to the tiles' pins. Your grid's drop up to the
+block's M9 pins comes on top of that.
+
+The top's drop was taken with the supply fed at bumps, and your grid must
+feed the block at least as well. Each rail has 16 um pads on a 50 um pitch in
+both directions, with the ground bumps half a pitch east of the supply bumps:
+
+========  =====================================  ==============
+Rail      Pad centres, in the block's R0 frame   Feed
+========  =====================================  ==============
+``VDD``   x = 25 + 50i um, y = 25 + 50j um       M9 straps within 8 um of the
+                                                 centre, every 2 um along them
+``VSS``   x = 50 + 50i um, y = 25 + 50j um       the same
+========  =====================================  ==============
+
+The top's measured drop holds for this feed only, because M9 is thin and a
+sparser feed spreads the current along the straps. Power and drop are taken
+at TT on the bench's workload at the 941 ps clock.
 
 Scan
 ----
@@ -118,52 +260,133 @@ scan_in        123    chain inputs
 scan_out       123    chain outputs
 =============  =====  ==========================================
 
-In ``shift`` both clocks run from their own ports at the shift period. The
-chains are numbered as the interface description gives (Top ports):
+Chain ``7t + i`` is chain ``i`` of tile ``t``. In ``shift`` both clocks run
+from their own ports at 10 ns:
 
-==========  ========  ==============
-Chains      Clock     Flops a chain
-==========  ========  ==============
-0 to 111    core_clk  678
-112 to 121  core_clk  700 or 701
-122         ring_clk  341
-==========  ========  ==============
+==========  ===============================  ========  ==============  =====
+Chains      Where                            Clock     Flops a chain   Pins
+==========  ===============================  ========  ==============  =====
+0 to 55     ``u_tile_0`` to ``u_tile_7``     core_clk  678             west
+56 to 111   ``u_tile_8`` to ``u_tile_15``    core_clk  678             east
+112 to 121  top                              core_clk  700 or 701      east
+122         top, ring node                   ring_clk  341             east
+==========  ===============================  ========  ==============  =====
 
-These lengths are those of the stitched placements, and the routed netlist
-will carry the final chains. Your test access logic gets 40% of the 10 ns
-shift period (4 ns) outside the block on every ``scan_in`` and ``scan_out``
-port. The six flops of the three reset synchronizers are not on a chain, so
-hold both resets high during shift and capture. Clock gates pass the clock
-whenever ``scan_en`` is 1.
+A chain never leaves its tile or its clock domain. The chains invert along
+their length, because the kit's scan flops have only an inverted output, so
+take your patterns from the routed netlist. ``scan_en`` is a plain buffered
+net. Hold it at 0 in func and change it only between shift and capture. Clock
+gates pass the clock whenever ``scan_en`` is 1. The six flops of the three
+reset synchronizers are on no chain, so hold both resets high during shift
+and capture.
 
-Power
------
+What was not checked
+--------------------
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switch. Its
-supply pins are its M9 straps, 1.6 um wide on a 10.8 um pitch across the whole
-block (the top's LEF will give the shapes).
-The block keeps its static drop within the specification's limit on each
-rail, from its own supply pins to every cell, shared between the top's grid
-and the tiles as the implementation plan gives (Power grid). Your grid's
-drop up to the block's pins comes on top of that. The power figure at TT
-from the testbench's workload activity is planned.
+- Flat timing across the levels misses setup by 8.7 ps at one end in func,
+  the path from the chain of ``u_tile_0`` through the length of the spine to
+  ``scan_out[4]`` at the east edge. With the pins of the western chains on
+  the west edge, that path no longer runs along the spine. The hierarchical
+  sign-off, which times the tiles by their model, meets it.
+- The timing models were not compared with the flat timing of the routed
+  block, and they cover func mode only. Time scan shift with the netlist,
+  SPEF and ``bkr_top.shift.sdc``. The models leave out the bounds between
+  the two clocks, which lie inside the block.
+- In shift, sta passes no clock edge through a clock gate whose test enable
+  is held at 1, so a plain sta run of a shift SDC leaves the registers
+  behind the gates untimed (Figures). Sign-off timed them.
+- ``make check-handoff`` reads the SDC files at SS only.
+- The extraction is one set of RC rules for every corner.
+- The drop is static. Dynamic drop and electromigration were not analysed,
+  and ASAP7 has no current limits or antenna rules.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins, and the tiles only to their pins.
+- The DRC deck ran on a sample of windows in each layout (Figures).
+- The latency of a word through the ring node is not measured yet.
 
-Placement
----------
+Figures
+-------
 
-The SoC holds one instance. All signal pins are on M4 and M6 in the middle of
-the west and east edges (y from 130.87 to 156.95 um), facing the block's
-spine:
+The figures come from the clean rebuild on commit 2985b8a (runs 18 to 21 of
+the run table, run record *Rebuild and sign-off from a clean checkout*), and
+from ``make handoff`` on its databases. They will be taken again from the
+release rebuild.
 
-=====  =====================================================  ====
-Edge   Ports                                                  Pins
-=====  =====================================================  ====
-West   tap stream, ring ports, core_clk, ring_clk, resets     234
-East   pixel output, scan ports                               309
-=====  =====================================================  ====
+.. list-table::
+   :header-rows: 1
 
-Place the block with its west edge toward the tile fetcher and the ring, and
-its east edge against the next stage, because the pixel port's budget leaves
-room only for a short route. R0 and MX keep the edges as described here. The
-block routes signals on M2 to M7 and has power straps up to M9, so route no
-chip wires across it.
+   * - Figure
+     - Value
+     - Source
+   * - Outline of ``bkr_top``
+     - 596 x 288 um
+     - ``bkr_top.lef``
+   * - Signal pins in these views, west / east
+     - 234 / 309, every scan pin east
+     - ``bkr_top.lef``
+   * - Signal pins on M4 / M6, west
+     - 134 / 100
+     - ``bkr_top.lef``
+   * - Signal pins on M4 / M6, east
+     - 178 / 131
+     - ``bkr_top.lef``
+   * - Signal pins after the move of the western chains, west / east
+     - 346 / 197
+     - planned
+   * - core_clk insertion from an ideal edge at the pin, SS / TT / FF
+     - 494.6 / 380.9 / 316.6 ps
+     - ``make handoff``, model sessions
+   * - core_clk insertion with a BUFx2 driving the pin, SS / FF
+     - 505.8 / 322.3 ps
+     - ``make handoff``, SDC sessions (sign-off 505.7 / 322.3)
+   * - ring_clk insertion from an ideal edge at the pin, SS / TT / FF
+     - 127.5 / 96.9 / 79.4 ps
+     - ``make handoff``, model sessions
+   * - ring_clk insertion with a BUFx2 driving the pin, SS / FF
+     - 134.9 / 83.1 ps
+     - ``make handoff``, SDC sessions
+   * - Reference register of core_clk
+     - ``u_normalize.g_entry[1].u_recip.zero_3$_DFF_P_/CLK``
+     - ``bkr_top.func.sdc``
+   * - Reference register of ring_clk
+     - ``u_ring_node.staging_weight[46]$_DFFE_PP_/CLK``
+     - ``bkr_top.func.sdc``
+   * - Clock skew over the top's own registers
+     - 61 ps
+     - top's sign-off, run 21
+   * - Port registers from the mean arrival
+     - at most 26 ps
+     - top's sign-off, run 21
+   * - Setup, func, SS: top / tile
+     - +1.1 / +38.3 ps
+     - runs 21 and 18
+   * - Hold, func, FF: top / tile
+     - +4.2 / +9.3 ps
+     - runs 21 and 18
+   * - Flat setup across the levels, func, SS
+     - -8.7 ps at 1 end
+     - ``make flat-timing`` on the same rebuild
+   * - Power at TT on the workload, whole block
+     - 132.5 mW, of which 120.1 mW in the tiles
+     - top's sign-off, run 21
+   * - Power at TT on the workload, one tile
+     - 7.51 mW
+     - tile's sign-off, run 18
+   * - Static drop in the top, limit 2.0%
+     - 0.66%, 4.65 mV
+     - top's sign-off, run 21
+   * - Static drop in a tile, limit 1.0%
+     - 0.26%, 1.79 mV
+     - tile's sign-off, run 18
+   * - Scan flops on chains
+     - 83,281
+     - routed netlists
+   * - Flops a chain: tiles / top's core chains / ring chain
+     - 678 / 700 or 701 / 341
+     - routed netlists
+   * - Endpoints untimed by sta in shift: top / tile
+     - 14,943 / 6,051
+     - ``make check-handoff``
+   * - DRC windows checked: top / tile
+     - 348 of 1,740 / 36 of 91
+     - runs 21 and 18
