@@ -29,6 +29,7 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 19     e9fe2d6    bkr_top   routed        -96.6   .       -19.5     67     0       .
 20     2985b8a    bkr_top   ECO           14.1    0       3.0       67     0       .
 21     2985b8a    bkr_top   sign-off      1.1     0       4.2       67     0       7,571
+22     201398f    bkr_tile  release       38.3    0       9.3       1      0       4,565 (layout of run 18)
 =====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -38,7 +39,8 @@ committed in 0729b02. Run 15 is the restored fence on the placed tile of
 on the routed top of 02be13c. Runs 18 to 21 are the rebuild from a clean
 checkout, with ``make signoff`` (run record *Rebuild and sign-off from a
 clean checkout*); run 18 was signed off again in the second run with the
-same figures.
+same figures. Run 22 is the tile of run 18 under the release bars (run
+record *First release check of the tile*).
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
@@ -53,5 +55,5 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``top_clock_tree.rst`` (run 9),
 ``top_route.rst`` (runs 10 and 11), ``top_signoff.rst`` (runs 12 and 14),
 ``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
-``rebuild.rst`` (runs 18 to 21).
+``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22).
 The top's area is that of its own cells, the tiles aside.
