@@ -6,7 +6,7 @@ set clock_tree_built 1
 
 # Note every constraint that the project's SDC sets, with its arguments as
 # evaluated, and every object query by its own words, so that the file can be
-# written again without variables, loops or sourced files. The helper that
+# written again without variables, loops or sourced files. The procedure that
 # finds the reference register calls some of the same commands from its
 # procs, and those calls are not part of the SDC.
 namespace eval standalone {
