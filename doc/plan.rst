@@ -243,11 +243,11 @@ from the pin edge and chains each stripe in a serpentine. In the top, a link
 between the registers of two clock gates crosses two branches of the tree and
 needs hold buffers for their skew, so the top's stitcher keeps each gate's
 registers together within bins of 60 um along the spine and counts a change
-of gate as 100 um of wire. The top's chains then have 1,150 such links. The top's ten core
-chains hold 7,004 flops and the ring chain 341. The floorplan check verifies
-the chain count and lengths of each placed level, and the shift simulation
-passes a pattern through every chain of the placed netlists (``make
-scan-sim-tile``, ``make scan-sim-top``).
+of gate as 100 um of wire. The top's chains then have 1,146 such links. The
+top's ten core chains hold 7,004 flops and the ring chain 341. The floorplan
+check verifies the chain count and lengths of each placed level, and the
+shift simulation passes a pattern through every chain of the placed netlists
+(``make scan-sim-tile``, ``make scan-sim-top``).
 
 Clock gating
 ------------
@@ -353,12 +353,16 @@ layer set before global route. Keeping the nets longer than 60 um on M6 and
 M7, or on M4 to M7, was tried and left detailed routing with over 100,000
 shorts at the tile pins (run record *Spine of the top*).
 
-Global route repairs slew and capacitance with a 10% margin before it repairs
-setup and hold, so that the ECO stage on the routed top only mends what the
-detailed routes changed. That stage runs the router's own repair of the
-routed design for setup and hold, then one round of OpenROAD repair for slew,
-and last routes again, with a bound on their length, the nets that still miss
-the slew limit (run record *ECO of the routed top*).
+The repairs after the clock tree and at global route aim at 20 ps of setup
+slack, and global route repairs slew and capacitance with a 10% margin
+first, so that the routed top reaches its ECO with the margins in hand. The
+router's buffering of nets into or over the tiles against coupled noise,
+which no sign-off limit asks for, is turned off at the top. The ECO stage on
+the routed top runs only where timing fails or a slew comes within 10% of
+its limit. It then runs the router's own repair of the routed design to a
+15 ps setup margin, one round of OpenROAD repair for slew, and last routes
+again, with a bound on their length, the nets that still miss the slew limit
+(run records *ECO of the routed top* and *Spine of the top*).
 
 Power grid
 ----------
