@@ -1,7 +1,7 @@
 Shilka-BKR integration notes
 ============================
 
-Shilka-BKR is one hard block, ``bkr_top``, of 596 x 288 um on ASAP7. It takes
+Shilka-BKR is one hard block, ``bkr_top``, of 596 x 300 um on ASAP7. It takes
 tap blocks from the ISP's tile fetcher on its west edge, sends rendered pixels
 to the next stage on its east edge, and is configured as one node of the
 ISP's register ring. Inside it are sixteen hardened lane tiles
@@ -76,7 +76,7 @@ pixel port's budget leaves room only for a short route. R0 and MX keep the
 edges as described here.
 
 All signal pins are on M4 and M6, in the middle of the west and east edges
-(y from 130.94 to 156.96 um), facing the block's spine:
+(y from 130.87 to 168.83 um), facing the block's spine:
 
 =====  ==========================================================  ====
 Edge   Ports                                                       Pins
@@ -91,9 +91,7 @@ East   ``pix_*``, ``scan_in[56:122]``, ``scan_out[56:122]``,       197
 ``scan_in[0:55]`` and ``scan_out[0:55]`` are the chains of the western tiles
 ``u_tile_0`` to ``u_tile_7``, which end on the west edge. The chains of
 ``u_tile_8`` to ``u_tile_15``, the top's own chains 112 to 122 and
-``scan_en`` end on the east edge. Note that the views of the clean rebuild
-listed under Figures still have every scan pin on the east edge. The release
-rebuild moves the pins of the western chains.
+``scan_en`` end on the east edge.
 
 The block routes signals on M2 to M7 and has power straps on M8 and M9, so
 route no chip wires across it.

@@ -83,6 +83,8 @@ K      I again at eight threads in place of six             3, 114%       +22.6 
 L      I, and the top's scan outputs buffered before the    1, 113%       +28.7   +6.9   0     4,112    0
        tree, the ECO repairing slews within 10% of the
        limit
+M      L, and two more rows left empty along each tile      8, 115%       +7.5    +5.0   0     3,260    0
+       edge of the spine
 =====  ===================================================  ============  ======  =====  ====  =======  ========
 
 The wider spine took the long wires from 72% to 42% of the horizontal
@@ -143,41 +145,42 @@ Cells of the top's own logic by stage
 -------------------------------------
 
 Counted on each stage's database (tiles, taps and fillers aside), before on
-the rebuild of 2985b8a and after on trial E2:
+the rebuild of 2985b8a and after on trial L, which the rebuild of fc3ceb5
+repeats:
 
 =================================================  ========  ========
-Stage                                              Rebuild   Trial E2
+Stage                                              Before    After
 =================================================  ========  ========
 synthesis                                          26,087    26,087
 floorplan and scan flops (tie cells)               26,169    26,169
-global placement with timing buffers, stitching    31,633    30,793
-scan enable tree and placement repair              32,865    31,701
-clock tree, with its hold and setup repair         39,234    33,718
-global route with its repair                       51,297    43,836
-ECO on the routed top                              52,825    44,304
+global placement with timing buffers, stitching    31,633    30,801
+scan enable tree and placement repair              32,865    31,521
+clock tree, with its hold and setup repair         39,234    33,498
+global route with its repair                       51,297    37,589
+ECO on the routed top                              52,825    37,589
 =================================================  ========  ========
 
 =================================================  ========  ========
-Kind, after the ECO                                Rebuild   Trial E2
+Kind, after the ECO                                Before    After
 =================================================  ========  ========
-flops, clock gates, logic, inverters, ties         26,240    26,246
-port buffers                                       167       237
-scan enable tree                                   492       498
-clock tree buffers and inverters                   794       423
-setup buffers                                      9,736     2,927
-slew, capacitance and length buffers               3,165     9,395
-hold buffers and delay cells                       12,231    4,578
-total                                              52,825    44,304
-area (um2)                                         7,571     6,293
+flops, clock gates, logic, inverters, ties         26,240    28,819
+port buffers                                       167       264
+scan enable tree                                   492       500
+clock tree buffers and inverters                   794       453
+setup buffers                                      9,736     2,684
+slew, capacitance and length buffers               3,165     758
+hold buffers and delay cells                       12,231    4,111
+total                                              52,825    37,589
+area of the cells (um2)                            7,571     5,760
 =================================================  ========  ========
 
 The hold buffers fell to a third, because the scan links now stay within a
 gated branch and the spine to spine paths lost the setup buffering that the
-crowded routes asked for. The setup buffers fell to a third for the same
-reason. The slew buffers tripled, nearly all from the router's repair of
-nets into or over the tiles at global route, which the rebuild left to its
-ECO. The clock tree halved, because the guides no longer stretch the
-normalizer's registers over 200 um.
+crowded routes asked for. The setup buffers fell to less than a third for
+the same reason, and the slew buffers to a quarter once the router's noise
+rule was off. The clock tree halved, because the guides no longer stretch
+the normalizer's registers over 200 um. The setup repair at global route added
+2,527 inverters, which the first row counts.
 
 Repeatability
 -------------
@@ -191,21 +194,35 @@ pinned by ``THREADS`` all the same.
 Results and what is left open
 -----------------------------
 
-Trial E2 is the configuration of the commit that follows. Its routed top
-met flat timing in both modes at both corners (func setup +33.8 ps at SS,
-hold +4.2 ps at FF), and the shift simulation passed all 124 items of the
-top's chains. The figures of record are those of the clean rebuild in
-``rebuild.rst``.
+Trial L is the configuration of commit fc3ceb5, and the rebuild of that
+commit from a clean checkout repeated it in every figure above at eight
+threads (run record *Rebuild of the release*). Against the targets of this
+work:
 
-Two targets of this work are not met:
+==============================================  ==============  ==================
+Target                                          Rebuild before  Rebuild of fc3ceb5
+==============================================  ==============  ==================
+global route, gcell edges over the tracks       69              1
+global route, hottest region                    132%            113%
+routed setup before the ECO, at least -47 ps    -96.6 ps        +28.7 ps
+routed hold before the ECO, at least -10 ps     -19.5 ps        +6.9 ps
+pins over the slew limit before the ECO, < 50   309             0
+nets that the ECO touches, < 1,000              14,520          0
+flat timing, func setup at SS                   -8.7 ps         +31.1 ps
+flat timing, hold at FF                         +3.0 ps         +6.9 ps
+cells of the top's own logic                    52,825          37,589
+hold buffers                                    11,900          4,112
+==============================================  ==============  ==================
 
-- Global route still overflows one gcell edge, and 1.5% of the die asks for
-  more than 100% of its tracks, up to 117% at (480, 134) um. That point sits
-  at the tile pins of u_tile_13, under the west end of the east block, where
-  the tile's drain and broadcast pins drop into the normalizer's cells.
-  Detailed routing closes there with no marker. A strip kept free of cells
-  along the tile edges of the east block is the next step.
-- The ECO adds 464 cells but reroutes 1,821 nets over its three rounds,
-  because resized cells change their nets' pins, against the aim of fewer
-  than 1,000 nets. Its setup margin of 30 ps, which covers the sign-off's
-  reading, asks for most of the resizing.
+The ECO stage now finds nothing to repair: no failing end, and 13.9% of
+slew headroom at the worst pin.
+
+One target is not met. Global route still overflows one gcell edge, and
+1.5% of the die asks for more than 100% of its tracks, up to 113% at
+(488, 167) um, at the north tile pins of pair 6. Detailed routing closes
+there with no marker. The hot spot sits at the tile pin edges in every
+trial, and leaving two more rows empty along the tile edges of the spine
+(trial M) moved it to the same pair's other pins and raised the share to
+2.0%, so the crowding comes from the 373 tile pins on each 65 um tile edge
+rather than from the spine's cells beside them. Spreading the tile's pins
+over more of its edge is the next step, and it changes the tile.
