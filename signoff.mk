@@ -4,10 +4,14 @@
 # sign-off runs while the top is built on its views. The flow's own steps
 # run one job at a time, because the flow's makefile is not safe in
 # parallel. Each sign-off run is recorded in runs/signoff.csv, which is then
-# committed with the run's notes.
+# committed with the run's notes. SIGNOFF_ARGS_bkr_tile and
+# SIGNOFF_ARGS_bkr_top give one level other arguments, such as --release,
+# which compares with the record and so can't write it.
 
 SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_ARGS ?= --record
+SIGNOFF_ARGS_bkr_tile ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_bkr_top ?= $(SIGNOFF_ARGS)
 SIGNOFF_STATUS := build/signoff-status
 
 .PHONY: signoff signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top signoff-checks \
@@ -26,7 +30,7 @@ signoff-build-tile:
 # Sign-off of a level, keeping its exit status for the verdict: level
 define signoff_level
 	mkdir -p $(SIGNOFF_STATUS)
-	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS_$(1)) || status=$$?; \
 	  echo "sign-off of $(1): exit $$status" | tee $(SIGNOFF_STATUS)/$(1)
 endef
 
