@@ -30,6 +30,17 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 20     2985b8a    bkr_top   ECO           14.1    0       3.0       67     0       .
 21     2985b8a    bkr_top   sign-off      1.1     0       4.2       67     0       7,571
 22     201398f    bkr_tile  release       38.3    0       9.3       1      0       4,565 (layout of run 18)
+23     trial      bkr_top   routed        -6.8    -165    -1.5      4      0       . (spine of 40 um, trial A)
+24     trial      bkr_top   routed        .       .       .         1      244,127 . (long nets on M6-M7, B)
+25     trial      bkr_top   routed        24.3    0       -1.8      3      0       . (stitched by gate, C)
+26     trial      bkr_top   routed        28.8    0       -6.0      1      0       . (east block at 50%, D)
+27     trial      bkr_top   routed        .       .       .         263    129,696 . (long nets on M4-M7, E1)
+28     trial      bkr_top   ECO           32.9    0       9.7       42     0       6,293 (slew repair at grt, E2)
+29     trial      bkr_top   sign-off      26.7    0       9.3       42     0       6,293 (E2, slack, electrical)
+30     trial      bkr_top   ECO           28.0    0       6.8       148    0       . (noise rule off, H)
+31     trial      bkr_top   sign-off      23.3    0       4.1       2      0       . (margins before routing, I)
+32     trial      bkr_top   sign-off      24.5    0       5.5       20     0       5,760 (scan outputs buffered, L)
+33     fc3ceb5    bkr_top   routed        28.7    0       6.9       20     0       5,760 (clean rebuild)
 =====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -40,7 +51,11 @@ on the routed top of 02be13c. Runs 18 to 21 are the rebuild from a clean
 checkout, with ``make signoff`` (run record *Rebuild and sign-off from a
 clean checkout*); run 18 was signed off again in the second run with the
 same figures. Run 22 is the tile of run 18 under the release bars (run
-record *First release check of the tile*).
+record *First release check of the tile*). Runs 23 to 32 are trials of the
+top's spine on the tile of run 18, each from the same synthesized netlist
+(run record *Spine of the top*); rows marked sign-off ran only the slack and
+electrical checks. Run 33 on are the clean rebuild of the release (run
+record *Rebuild of the release*).
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
@@ -55,5 +70,6 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``top_clock_tree.rst`` (run 9),
 ``top_route.rst`` (runs 10 and 11), ``top_signoff.rst`` (runs 12 and 14),
 ``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
-``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22).
+``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
+``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (run 33 on).
 The top's area is that of its own cells, the tiles aside.
