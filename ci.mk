@@ -9,10 +9,11 @@ ci:
 	$(MAKE) --no-print-directory -j 4 ci-model ci-function-tile ci-function-top ci-early ci-floorplan
 	@echo "ci: every check passed"
 
-# Reference model
+# Reference model, and the forwarding pairs that the forwarding case covers
 ci-model:
 	@echo "ci: reference model tests"
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(MAKE) --no-print-directory forwarding-cover THREADS=2
 
 # Testbench on the RTL at both levels
 ci-function-tile:
