@@ -320,13 +320,13 @@ height of 40 um is derived under Top outline and spine.
 The spine is left to the placer with three guides, which are released before
 the clock tree:
 
-==================  ==========================================  ====================
-Guide               Cells                                       x (um)
-==================  ==========================================  ====================
-Configuration       registers that drive the tiles' cfg_ pins   278 to 318
-Drain register      the drain bus register (288 flops)          461.8 to 466.4
-East block          normalizer, composite and output FIFO       466.4 to 590.9
-==================  ==========================================  ====================
+==================  ==============================================  ====================
+Guide               Cells                                           x (um)
+==================  ==============================================  ====================
+Configuration       registers that drive the tiles' ``cfg_`` pins   278 to 318
+Drain register      the drain bus register (288 flops)              457.2 to 466.4
+East block          normalizer, composite and output FIFO           466.4 to 590.9
+==================  ==============================================  ====================
 
 The configuration registers sit in the middle of the spine, because the
 tiles give these static wires less than half a period, which does not reach

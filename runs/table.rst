@@ -5,43 +5,43 @@ Each row is one run that reached the stage given. Slack is at the slow
 corner, in ps, with ideal clocks before the clock tree. Area is placed cell
 area in um2. A dot means the stage does not give the figure.
 
-=====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
-Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC     Area
-=====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
-1      1cd9872    bkr_tile  placement     48.6    0       .         .      .       3,878 (ROWS = 8)
-2      597169a    bkr_tile  placement     49.4    0       .         .      .       4,282 (ROWS = 10)
-3      trial      bkr_tile  clock tree    6.9     0       10.1      .      .       4,731 (fence kept)
-4      trial      bkr_tile  clock tree    15.3    0       10.0      .      .       4,517 (fence lifted)
-5      trial      bkr_tile  global route  10.2    0       10.2      126    .       4,562 (reserve 0.25)
-6      trial      bkr_tile  global route  11.4    0       10.1      7      .       4,573 (reserve 0.05 on M4)
-7      trial      bkr_tile  routed        13.7    0       9.3       7      0       4,573 (scan_out unbuffered)
-8      trial      bkr_tile  sign-off      21.0    0       8.6       7      0       4,580 (margins in floorplan)
-9      top flow   bkr_top   clock tree    15.8    0       6.3       .      .       . (guides released)
-10     top flow   bkr_top   global route  -120.7  -6,131  -7.4      383    .       . (reserve 0.1 to 0.2)
-11     top flow   bkr_top   routed        -38.2   .       -19.3     383    0       .
-12     top flow   bkr_top   ECO           -18.5   -35     5.5       383    0       7,916
-13     35a2db0    bkr_tile  sign-off      16.9    0       8.5       15     0       4,580
-14     top flow   bkr_top   sign-off      -17.1   -32     4.7       383    0       7,925
-15     trial      bkr_tile  global route  25.1    0       10.0      1      .       . (fence restored)
-16     trial      bkr_top   ECO           20.7    0       5.4       383    0       . (router's repair)
-17     trial      bkr_top   sign-off      3.5     .       4.4       383    0       . (slack, electrical only)
-18     e9fe2d6    bkr_tile  sign-off      38.3    0       9.3       1      0       4,565
-19     e9fe2d6    bkr_top   routed        -96.6   .       -19.5     67     0       .
-20     2985b8a    bkr_top   ECO           14.1    0       3.0       67     0       .
-21     2985b8a    bkr_top   sign-off      1.1     0       4.2       67     0       7,571
-22     201398f    bkr_tile  release       38.3    0       9.3       1      0       4,565 (layout of run 18)
-23     trial      bkr_top   routed        -6.8    -165    -1.5      4      0       . (spine of 40 um, trial A)
-24     trial      bkr_top   routed        .       .       .         1      244,127 . (long nets on M6-M7, B)
-25     trial      bkr_top   routed        24.3    0       -1.8      3      0       . (stitched by gate, C)
-26     trial      bkr_top   routed        28.8    0       -6.0      1      0       . (east block at 50%, D)
-27     trial      bkr_top   routed        .       .       .         263    129,696 . (long nets on M4-M7, E1)
-28     trial      bkr_top   ECO           32.9    0       9.7       42     0       6,293 (slew repair at grt, E2)
-29     trial      bkr_top   sign-off      26.7    0       9.3       42     0       6,293 (E2, slack, electrical)
-30     trial      bkr_top   ECO           28.0    0       6.8       148    0       . (noise rule off, H)
-31     trial      bkr_top   sign-off      23.3    0       4.1       2      0       . (margins before routing, I)
-32     trial      bkr_top   sign-off      24.5    0       5.5       20     0       5,760 (scan outputs buffered, L)
-33     fc3ceb5    bkr_top   routed        28.7    0       6.9       20     0       5,760 (clean rebuild)
-=====  =========  ========  ============  ======  ======  ========  =====  ======  ===========================
+=====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
+Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC      Area
+=====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
+1      1cd9872    bkr_tile  placement     48.6    0       .         .      .        3,878 (ROWS = 8)
+2      597169a    bkr_tile  placement     49.4    0       .         .      .        4,282 (ROWS = 10)
+3      trial      bkr_tile  clock tree    6.9     0       10.1      .      .        4,731 (fence kept)
+4      trial      bkr_tile  clock tree    15.3    0       10.0      .      .        4,517 (fence lifted)
+5      trial      bkr_tile  global route  10.2    0       10.2      126    .        4,562 (reserve 0.25)
+6      trial      bkr_tile  global route  11.4    0       10.1      7      .        4,573 (reserve 0.05 on M4)
+7      trial      bkr_tile  routed        13.7    0       9.3       7      0        4,573 (scan_out unbuffered)
+8      trial      bkr_tile  sign-off      21.0    0       8.6       7      0        4,580 (margins in floorplan)
+9      top flow   bkr_top   clock tree    15.8    0       6.3       .      .        . (guides released)
+10     top flow   bkr_top   global route  -120.7  -6,131  -7.4      383    .        . (reserve 0.1 to 0.2)
+11     top flow   bkr_top   routed        -38.2   .       -19.3     383    0        .
+12     top flow   bkr_top   ECO           -18.5   -35     5.5       383    0        7,916
+13     35a2db0    bkr_tile  sign-off      16.9    0       8.5       15     0        4,580
+14     top flow   bkr_top   sign-off      -17.1   -32     4.7       383    0        7,925
+15     trial      bkr_tile  global route  25.1    0       10.0      1      .        . (fence restored)
+16     trial      bkr_top   ECO           20.7    0       5.4       383    0        . (router's repair)
+17     trial      bkr_top   sign-off      3.5     .       4.4       383    0        . (slack, electrical only)
+18     e9fe2d6    bkr_tile  sign-off      38.3    0       9.3       1      0        4,565
+19     e9fe2d6    bkr_top   routed        -96.6   .       -19.5     67     0        .
+20     2985b8a    bkr_top   ECO           14.1    0       3.0       67     0        .
+21     2985b8a    bkr_top   sign-off      1.1     0       4.2       67     0        7,571
+22     201398f    bkr_tile  release       38.3    0       9.3       1      0        4,565 (layout of run 18)
+23     trial      bkr_top   routed        -6.8    -165    -1.5      4      0        . (spine of 40 um, trial A)
+24     trial      bkr_top   routed        .       .       .         1      244,127  . (long nets on M6-M7, B)
+25     trial      bkr_top   routed        24.3    0       -1.8      3      0        . (stitched by gate, C)
+26     trial      bkr_top   routed        28.8    0       -6.0      1      0        . (east block at 50%, D)
+27     trial      bkr_top   routed        .       .       .         263    129,696  . (long nets on M4-M7, E1)
+28     trial      bkr_top   ECO           32.9    0       9.7       42     0        6,293 (slew repair at grt, E2)
+29     trial      bkr_top   sign-off      26.7    0       9.3       42     0        6,293 (E2, slack, electrical)
+30     trial      bkr_top   ECO           28.0    0       6.8       148    0        . (noise rule off, H)
+31     trial      bkr_top   sign-off      23.3    0       4.1       2      0        . (margins before routing, I)
+32     trial      bkr_top   sign-off      24.5    0       5.5       20     0        5,760 (scan outputs buffered, L)
+33     fc3ceb5    bkr_top   routed        28.7    0       6.9       20     0        5,760 (clean rebuild)
+=====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
 committed in 35a2db0; runs marked top flow are of the top's back end as
