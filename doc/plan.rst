@@ -333,9 +333,10 @@ tiles give these static wires less than half a period, which does not reach
 from the west end to the east tiles. The normalizer, the composite and the
 output FIFO form one block at the pixel port, sized for 60% utilization of
 their own cells over the full spine height and ending 4 um short of the east
-end of the rows. The drain bus register lines the block's west edge, so the
-drain bus ends where the normalizer begins and the pixel data leaves the
-block beside its pins. Each guide is sized from the area of its cells, found
+end of the rows. The drain bus register lines the block's west edge in a
+strip filled to 30%, which leaves room for the 288 drain wires that arrive
+there, so the drain bus ends where the normalizer begins and the pixel data
+leaves the block beside its pins. Each guide is sized from the area of its cells, found
 by name.
 
 The tap stream, ring ports, clocks and resets have their pins on the west
