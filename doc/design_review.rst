@@ -6,7 +6,10 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the block boundary, the clock and power plans, and the
 design's own hazards. Each row below is a failing case that the review could
 show, with the fix that the plan and the specification now carry. Rows R12 to
-R16 come from a second reading of the revised plan. The failing cases and
+R16 come from a second reading of the revised plan, and rows R17 to R23 from
+a reading of the redesigned spine of the top (outline, guides, scan pin
+sides, stitching and repair margins), given only the requirements and the
+plan. The failing cases and
 fixes keep the figures of the review, made at ``ROWS = 8``, and the
 implementation plan gives the design as built.
 
@@ -181,3 +184,65 @@ runs named below pass at both levels.
        the downstream node, and a sender holds its word until ready is high.
      - Bench run ring_reset, with a word offered in the first ring cycle
        after the reset ends.
+   * - R17
+     - The ECO runs only on the top's own timing. A path between the top and
+       a tile that reaches the ECO at +5 ps, when flat timing reads the
+       boundary 8.7 ps worse than the levels alone, misses flat by 3.7 ps
+       and nothing repairs it.
+     - serious
+     - No flow change. Flat timing across both routed levels is one of the
+       own checks of ``make signoff``, which fails on any miss, so such a
+       path stops the sign-off. The 8.7 ps of the case came from the old
+       spine, whose scan path ran the whole spine to an east pin.
+     - ``make flat-timing`` in the release rebuild: func setup +31.1 ps at
+       SS, hold +6.9 ps at FF.
+   * - R18
+     - The busiest section of the spine is over pair 1, not at the east
+       block. There 669 long wires cross, 46% of the 1,456 tracks, which asks
+       for 36.7 um of spine, not 33.8 um.
+     - minor
+     - The count in the plan is taken over pair 1. The 40 um spine covers it.
+     - Global route of the release rebuild (one edge over, 1.5% of the die
+       above 100%, at the tile pins of pair 6).
+   * - R19
+     - The ring chain's pins are on the east edge and its flops at the west
+       end, so its scan input and output each run about 585 um of spine.
+     - minor
+     - Not changed in this layout, because shift runs at 10 ns and the
+       ring chain's ports meet their budgets. Putting chain 122 on the west
+       edge goes with the next change of the top's pins.
+     - Sign-off of the top in shift mode; scan shift simulation of chain
+       122.
+   * - R20
+     - The func budget of a tile chain's scan port is given twice: 100 ps
+       outside the top and 470 ps in the top for the tile's pins, 100 ps
+       more than the period leaves.
+     - minor
+     - The plan states the top's real share in func, 370 ps, which the
+       farthest west tile takes about 220 ps of.
+     - Flat timing in func, which times these paths across both levels.
+   * - R21
+     - The drain register strip lies west of pair 7 and most of pair 6, so
+       576 drain wires, not 288, reach the strip through the east block.
+     - minor
+     - Not changed in this layout. The strip is filled to 30% for that, and
+       the east block routes with no marker. The plan now says that pairs 6
+       and 7 drain back west to it.
+     - Detailed route of the release rebuild, 0 markers; routed setup +28.7
+       ps before the ECO.
+   * - R22
+     - Hold on the 1,146 scan links between clock gates is seen only at
+       sign-off, because the layout flow's timer passes no clock through a
+       gate whose test enable is 1. A link in a 60 um bin could miss hold at
+       SS by 21 ps.
+     - minor
+     - The layout flow's constraints leave ``scan_en`` free, so the gates
+       pass the clock and the hold repair covers the scan input pins. The
+       plan says so.
+     - Sign-off of the top in shift mode at both corners.
+   * - R23
+     - Figures of the plan disagree: the measured figures table kept the old
+       spine's placed top, SLVT share, clock insertion and flat timing.
+     - minor
+     - The table is brought to the release rebuild.
+     - The plan's figures table.

@@ -3,7 +3,7 @@ Shilka-BKR implementation plan
 
 Shilka-BKR is built on ASAP7 as sixteen hardened lane tiles (``bkr_tile``)
 inside a top level (``bkr_top``), with no macros, at the specification's core
-clock of 941 ps. The placed design has 451,348 cells and 23,719 tap cells. The
+clock of 941 ps. The placed design has 450,545 cells and 24,313 tap cells. The
 tiles sit in two rows of eight on either side of a central spine that carries
 the top's own logic. Taps enter at the west end of the spine, every tile takes
 its slice of each input row, and finished rows leave through the normalizer at
@@ -263,7 +263,10 @@ registers hold data only and have no reset.
 
 Note that the layout flow's timer passes no clock edge through a gate whose
 test enable is held at 1, so shift timing behind the gates is seen only at
-sign-off.
+sign-off. The layout flow's constraints leave ``scan_en`` free rather than
+at 1, so the gates pass the clock there and the hold repair after the tree
+also covers the scan input pins of gated registers. The repair's log names
+such pins among its worst ends (``SI`` of the output FIFO's entries).
 
 Floorplan
 ---------
@@ -457,14 +460,21 @@ period (47 ps) of that mean. Minimum delays are 0 at every port.
      - static or shift only, not registered at the tile
 
 The tile's spine ports give the top 65% of the period for its hop, which
-covers the drain bus (about 540 um from tile pair 0 to the east register, so
-about 380 ps, with its OR gates acting as the repeaters). The configuration
+covers the drain bus (about 450 um from tile pair 0 to the drain register at
+the west edge of the east block, so about 315 ps, with its OR gates acting
+as the repeaters). Pairs 6 and 7 lie east of that register, so their drain
+data runs back west to it through the east block. The configuration
 wires run from registers in the middle of the spine without a register at the
 tile pin, so the period is split in half between the top and the tile.
 
 The top's scan ports carry data only in shift, so test access gets 40% of the
 10 ns period there. In func the outside keeps 100 ps, so that a tile's chain
 may run half the length of the spine to its pins within one core period.
+Note that the tile rows of the table give the tile's scan ports 470 ps in
+the top, which with the 100 ps outside is 100 ps more than the period
+holds. The top's real share is the 370 ps that is left, and the farthest
+west tile (tile 7, about 314 um from its pin) takes about 220 ps of it.
+Flat timing checks these paths across both levels.
 ``scan_en`` is static in func and changes only at the shift period, so the
 layout flow times it against the core clock just to build its buffer tree. The
 tree takes about 500 ps from the east pin to the far end of the spine, which
@@ -551,36 +561,41 @@ channel of 8 um comes out at 7.938 um. The spine is 148 rows of 0.27 um.
 
 The spine's height comes from two counts, the horizontal tracks that the long
 wires need along it and the rows that the top's own cells need. The long wires
-are counted at the busiest section, the west edge of the east block
-(x = 462 um), where the drain buses arrive and the broadcast still runs to
-the last two pairs:
+are counted at the busiest section, over tile pair 1 (x = 100 um), where pair
+0's drain buses have joined, the broadcast runs to every pair, the
+configuration comes from the west end to its registers in the middle and
+goes back out to pairs 0 and 1, and the west tiles' scan wires run to their
+pins:
 
 .. code-block:: text
 
    broadcast taps, valid, row and beat                       149
-   drain buses, north and south                              288
-   scan of tiles 8 to 13 (east pins), top chains' lanes      84 + 20
-   configuration 50, credits 16, drain request 8, reset 1     75
-   long wires                                                616
+   drain buses of pair 0, north and south                    288
+   scan of tiles 2 to 7 (west pins), top chains' lanes       84 + 20
+   ring chain, scan in and out (east pins)                     2
+   configuration, to the middle and back out                  100
+   credits, drain request, reset, scan enable                  26
+   long wires                                                669
 
    M4 tracks a um (48 nm pitch) + M6 tracks a um (64 nm)     20.8 + 15.6 = 36.5
-   long wires on at most half the tracks                     616 / 0.5 / 36.5 = 33.8 um
+   long wires on at most half the tracks                     669 / 0.5 / 36.5 = 36.7 um
 
 The other half stays for the spine's own logic and the ways down to the tile
 pins. The top's own logic came out at 26,087 cells and 4,109 um2 at
-synthesis, and the routed top of the 28 um spine held 52,825 cells and
+synthesis of the frozen RTL (26,285 at the first synthesis), and the routed top of the 28 um spine held 52,825 cells and
 7,571 um2. At the 40% that leaves room for the repair after routing, that
 asks for 18,900 um2 of rows, or 33.7 um over the 562 um of spine rows. Both
-counts ask for about 34 um, and the spine is 40 um, which takes the long
-wires to 42% of the horizontal tracks (72% in the spine of 28 um) and keeps
-room for growth within the die goal.
+counts ask for 34 to 37 um, and the spine is 40 um, which takes the long
+wires to 46% of the horizontal tracks (with these pin sides a spine of 28 um
+would be at 65%, and with every scan pin on the east edge it was at 72%) and
+keeps room for growth within the die goal.
 
 .. code-block:: text
 
    M4 tracks across the 39.96 um spine, 48 nm pitch    832
    M6 tracks across the 39.96 um spine, 64 nm pitch    624
    horizontal tracks                                 1,456
-   long wires at the busiest section                   616 (42%)
+   long wires at the busiest section                   669 (46%)
 
 The top pins fit within the spine's y range:
 
@@ -652,21 +667,22 @@ Tile at synthesis, ``ROWS = 10``           23,924 cells, 4,746 flops,          r
 Top's own logic at synthesis               26,285 cells                        same record
 All cells at synthesis                     409,069                             same record
 Placed tile                                26,189 cells, 1,400 taps, 54.6%     ``make check-floorplan-tile``
-Placed top's own logic                     32,324 cells, 1,319 taps, 34.3%     ``make place-top``
-Placed design                              451,348 cells, 23,719 taps          sixteen tiles and the top
+Placed top's own logic                     31,521 cells, 5,158 um2, 23.4%      ``make place-top``, spine of 40 um
+Placed design                              450,545 cells, 24,313 taps          sixteen tiles and the top
 Setup slack, placed, ideal clocks          tile +21.8 ps, top +61.4 ps         ``make place-tile``, ``make place-top``
-SLVT share, placed                         tile 11.5%, top 8.9%                ``make check-floorplan-tile``, ``check-floorplan-top`` in the rebuild
+SLVT share, placed                         tile 11.5%, top 13.3%               ``make check-floorplan-tile``, ``check-floorplan-top`` in the rebuild
 Scan chain lengths                         678, 700 or 701, 341                ``make place-tile``, ``make place-top``
 Throughput at maximum blur                 1,663 cycles per 1,000 pixels       bench run ``workload``
 Throughput, model                          1,631 cycles per 1,000 pixels       reference model test
-Clock insertion at SS                      about 300 ps                        estimate
+Clock insertion at SS                      about 500 ps                        routed top, from the port to its registers
 Wire delay on M6                           70 ps per 100 um                    estimate
 Update loop, cells only                    495 ps                              estimate
 Wire left on the ``tap_ready`` path        144 ps                              estimate
-Routed tile                                4,565 um2 of cells, 58.2%           tile sign-off, run record *Rebuild and sign-off from a clean checkout*
+Routed tile                                4,606 um2 of cells and taps, 58.2%  ``make check-floorplan-tile-final``, run record *Rebuild of the release*
 Tile setup and hold, signed off            +38.3 ps at SS, +9.3 ps at FF       same record
 Tile static IR drop and power              0.26% at 7.51 mW                    same record
-Flat setup and hold across the levels      -8.7 ps at SS, +3.0 ps at FF        ``make flat-timing``, same record
+Routed top's own logic                     37,589 cells, 5,760 um2             same record
+Flat setup and hold across the levels      +31.1 ps at SS, +6.9 ps at FF       ``make flat-timing``, same record
 =========================================  ==================================  =============================================
 
 RTL freeze
