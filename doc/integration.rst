@@ -281,11 +281,11 @@ and capture.
 What was not checked
 --------------------
 
-- Flat timing across the levels misses setup by 8.7 ps at one end in func,
-  the path from the chain of ``u_tile_0`` through the length of the spine to
-  ``scan_out[4]`` at the east edge. With the pins of the western chains on
-  the west edge, that path no longer runs along the spine. The hierarchical
-  sign-off, which times the tiles by their model, meets it.
+- Flat timing across the levels was run in both modes at SS and FF and met
+  (Figures). It is not part of the sign-off command, which times the tiles
+  by their model.
+- The top's release run, under the release bars, has not been made on this
+  rebuild. The tile's passed them.
 - The timing models were not compared with the flat timing of the routed
   block, and they cover func mode only. Time scan shift with the netlist,
   SPEF and ``bkr_top.shift.sdc``. The models leave out the bounds between
@@ -305,10 +305,10 @@ What was not checked
 Figures
 -------
 
-The figures come from the clean rebuild on commit 2985b8a (runs 18 to 21 of
-the run table, run record *Rebuild and sign-off from a clean checkout*), and
-from ``make handoff`` on its databases. They will be taken again from the
-release rebuild.
+The figures come from the clean rebuild of commit fc3ceb5, signed off by
+``make signoff`` on commit a12a548 (runs 33 to 35 of the run table, run
+record *Rebuild of the release*), and from ``make handoff`` on its
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -317,68 +317,65 @@ release rebuild.
      - Value
      - Source
    * - Outline of ``bkr_top``
-     - 596 x 288 um
+     - 596 x 300 um
      - ``bkr_top.lef``
-   * - Signal pins in these views, west / east
-     - 234 / 309, every scan pin east
+   * - Signal pins, west / east
+     - 346 / 197
      - ``bkr_top.lef``
    * - Signal pins on M4 / M6, west
-     - 134 / 100
+     - 199 / 147
      - ``bkr_top.lef``
    * - Signal pins on M4 / M6, east
-     - 178 / 131
+     - 116 / 81
      - ``bkr_top.lef``
-   * - Signal pins after the move of the western chains, west / east
-     - 346 / 197
-     - planned
    * - core_clk insertion from an ideal edge at the pin, SS / TT / FF
-     - 494.6 / 380.9 / 316.6 ps
+     - 436.8 / 334.6 / 277.3 ps
      - ``make handoff``, model sessions
-   * - core_clk insertion with a BUFx2 driving the pin, SS / FF
-     - 505.8 / 322.3 ps
-     - ``make handoff``, SDC sessions (sign-off 505.7 / 322.3)
+   * - core_clk mean arrival with a BUFx2 driving the pin, SS / TT / FF
+     - 448.0 / 342.4 / 283.0 ps
+     - top's sign-off, run 35
    * - ring_clk insertion from an ideal edge at the pin, SS / TT / FF
-     - 127.5 / 96.9 / 79.4 ps
+     - 159.1 / 123.8 / 103.6 ps
      - ``make handoff``, model sessions
-   * - ring_clk insertion with a BUFx2 driving the pin, SS / FF
-     - 134.9 / 83.1 ps
-     - ``make handoff``, SDC sessions
+   * - ring_clk mean arrival with a BUFx2 driving the pin, SS / TT / FF
+     - 170.2 / 131.3 / 108.9 ps
+     - top's sign-off, run 35
    * - Reference register of core_clk
-     - ``u_normalize.g_entry[1].u_recip.zero_3$_DFF_P_/CLK``
+     - ``u_front_end.g_lane[1].stage2_low[4]$_DFF_P_/CLK``
      - ``bkr_top.func.sdc``
    * - Reference register of ring_clk
-     - ``u_ring_node.staging_weight[46]$_DFFE_PP_/CLK``
+     - ``u_ring_node.pending_aperture[2]$_DFFE_PP_/CLK``
      - ``bkr_top.func.sdc``
    * - Clock skew over the top's own registers
-     - 61 ps
-     - top's sign-off, run 21
+     - 24 ps
+     - top's sign-off, run 35
    * - Port registers from the mean arrival
-     - at most 26 ps
-     - top's sign-off, run 21
+     - at most 13 ps
+     - top's sign-off, run 35
    * - Setup, func, SS: top / tile
-     - +1.1 / +38.3 ps
-     - runs 21 and 18
+     - +24.5 / +38.3 ps
+     - runs 35 and 34
    * - Hold, func, FF: top / tile
-     - +4.2 / +9.3 ps
-     - runs 21 and 18
-   * - Flat setup across the levels, func, SS
-     - -8.7 ps at 1 end
+     - +5.5 / +9.3 ps
+     - runs 35 and 34
+   * - Flat setup and hold across the levels, func
+     - +31.1 ps at SS, +6.9 ps at FF
      - ``make flat-timing`` on the same rebuild
+   * - Clock to ``pix_valid`` in the top's model, SS / FF
+     - 596.1 / 356.4 ps
+     - ``make check-handoff``
    * - Power at TT on the workload, whole block
-     - 132.5 mW, of which 120.1 mW in the tiles
-     - top's sign-off, run 21
+     - 129.8 mW, of which 120.1 mW in the tiles
+     - top's sign-off, run 35
    * - Power at TT on the workload, one tile
      - 7.51 mW
-     - tile's sign-off, run 18
+     - tile's sign-off, run 34
    * - Static drop in the top, limit 2.0%
-     - 0.66%, 4.65 mV
-     - top's sign-off, run 21
+     - 0.70%, 4.89 mV
+     - top's sign-off, run 35
    * - Static drop in a tile, limit 1.0%
      - 0.26%, 1.79 mV
-     - tile's sign-off, run 18
-   * - Scan flops on chains
-     - 83,281
-     - routed netlists
+     - tile's sign-off, run 34
    * - Flops a chain: tiles / top's core chains / ring chain
      - 678 / 700 or 701 / 341
      - routed netlists
@@ -386,5 +383,5 @@ release rebuild.
      - 14,943 / 6,051
      - ``make check-handoff``
    * - DRC windows checked: top / tile
-     - 348 of 1,740 / 36 of 91
-     - runs 21 and 18
+     - 360 of 1,800 / 36 of 91
+     - runs 35 and 34
