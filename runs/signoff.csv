@@ -13,16 +13,16 @@ bkr_tile,synth_cells,23433
 bkr_tile,timed_endpoints,19380
 bkr_tile,wire_length_um,260971
 bkr_top,bench_cycles_per_kpixel,1663
-bkr_top,cell_area_um2,7570.8
-bkr_top,core_area_um2,15392.3
-bkr_top,die_area_um2,171648
+bkr_top,cell_area_um2,5760.35
+bkr_top,core_area_um2,22447.1
+bkr_top,die_area_um2,178800
 bkr_top,excepted_endpoints,352
 bkr_top,exceptions,8
-bkr_top,hold_slack_ns,0.004179
+bkr_top,hold_slack_ns,0.00548
 bkr_top,max_delays_ns,15.941
 bkr_top,period_ns,0.941
-bkr_top,power_mw,132.517
-bkr_top,setup_slack_ns,0.001149
+bkr_top,power_mw,129.826
+bkr_top,setup_slack_ns,0.024488
 bkr_top,synth_cells,26087
 bkr_top,timed_endpoints,36842
-bkr_top,wire_length_um,1.11725e+06
+bkr_top,wire_length_um,787794

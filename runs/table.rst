@@ -41,6 +41,8 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 31     trial      bkr_top   sign-off      23.3    0       4.1       2      0        . (margins before routing, I)
 32     trial      bkr_top   sign-off      24.5    0       5.5       20     0        5,760 (scan outputs buffered, L)
 33     fc3ceb5    bkr_top   routed        28.7    0       6.9       20     0        5,760 (clean rebuild)
+34     a12a548    bkr_tile  release       38.3    0       9.3       1      0        4,565 (layout of the rebuild of fc3ceb5)
+35     a12a548    bkr_top   sign-off      24.5    0       5.5       20     0        5,760 (layout of the rebuild of fc3ceb5)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
