@@ -135,10 +135,24 @@ summed over the sixteen tiles:
 Verilator merges the tiles' copies of a property, so the counts are not
 given tile by tile.
 
-Not run
--------
+Release run of the top
+----------------------
 
-The top was not run under the release bars on this rebuild, because such a
-run compares with the record, which the top's run had to write first, and a
-second whole run of the top takes over two hours. Release 1.0 is therefore
-not tagged.
+With the top's record committed (commit 1f6a1dd, which changes only
+documents, the record and the forwarding count, so every build stayed
+current), the top was signed off again in the same checkout under the
+release bars:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 471 s
+   PASS  drc          3 of 3 items passed, 6693 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bkr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   top release exit 0 after 6713 s
+
+The release bars flagged nothing beyond a normal run, and the record check
+compared the figures of the recorded run within 2%. Release 1.0 is tagged on
+the commit that records this run.

@@ -43,6 +43,7 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 33     fc3ceb5    bkr_top   routed        28.7    0       6.9       20     0        5,760 (clean rebuild)
 34     a12a548    bkr_tile  release       38.3    0       9.3       1      0        4,565 (layout of the rebuild of fc3ceb5)
 35     a12a548    bkr_top   sign-off      24.5    0       5.5       20     0        5,760 (layout of the rebuild of fc3ceb5)
+36     1f6a1dd    bkr_top   release       24.5    0       5.5       20     0        5,760 (layout of the rebuild of fc3ceb5)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -57,7 +58,7 @@ record *First release check of the tile*). Runs 23 to 32 are trials of the
 top's spine on the tile of run 18, each from the same synthesized netlist
 (run record *Spine of the top*); rows marked sign-off ran only the slack and
 electrical checks. Run 33 on are the clean rebuild of the release (run
-record *Rebuild of the release*).
+record *Rebuild of the release*); run 36 is its top under the release bars.
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
