@@ -171,6 +171,7 @@ early-netlists: $(TILE_DEF) $(TOP_SYNTH)/bkr_top.v $(TILE_VIEWS)/bkr_tile.lef
 
 -include ci.mk
 -include flow/top/top.mk
+-include flow/leakage/leakage.mk
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
 -include tests/forwarding/forwarding.mk

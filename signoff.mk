@@ -1,5 +1,6 @@
-# Rebuild of every level to GDS, then sign-off and the project's own checks.
-# Runs outside CI. Each step runs even when an earlier check fails, so that
+# Rebuild of every level to GDS, the leakage ECO of release 1.1 on the
+# routed databases, then sign-off of the ECO's layouts and the project's own
+# checks on them. Runs outside CI. Each step runs even when an earlier check fails, so that
 # one run lists every miss; the target fails if any step did. The tile's
 # sign-off runs while the top is built on its views. The flow's own steps
 # run one job at a time, because the flow's makefile is not safe in
@@ -15,7 +16,7 @@ SIGNOFF_ARGS_bkr_top ?= $(SIGNOFF_ARGS)
 SIGNOFF_STATUS := build/signoff-status
 
 .PHONY: signoff signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top signoff-checks \
-  check-floorplan-tile-final
+  check-floorplan-tile-final check-floorplan-tile-leak check-floorplan-top-leak
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
@@ -23,9 +24,9 @@ signoff:
 	@cat $(SIGNOFF_STATUS)/*
 	@! grep -q -v ' 0$$' $(SIGNOFF_STATUS)/*
 
-# The tile to GDS and views
+# The tile to GDS and views, then its leakage ECO
 signoff-build-tile:
-	$(MAKE) --no-print-directory -j1 place-tile cts-tile grt-tile route-tile eco-tile gds-tile views-tile image-tile
+	$(MAKE) --no-print-directory -j1 place-tile cts-tile grt-tile route-tile eco-tile gds-tile views-tile image-tile leak-tile
 
 # Sign-off of a level, keeping its exit status for the verdict: level
 define signoff_level
@@ -35,23 +36,40 @@ define signoff_level
 endef
 
 signoff-run-tile: signoff-build-tile
-	$(call signoff_level,bkr_tile)
+	$(call signoff_level,bkr_tile_leak)
 
-# The top on the tile's views to GDS
+# The top on the tile's views to GDS, then its leakage ECO on the tile's
+# ECO views, and the tables of leakage and slack before and after
 signoff-build-top: signoff-build-tile
-	$(MAKE) --no-print-directory -j1 synth-top place-top cts-top grt-top route-top final-top eco-top gds-top views-top
+	$(MAKE) --no-print-directory -j1 synth-top place-top cts-top grt-top route-top final-top eco-top gds-top views-top \
+	  leak-top leak-measure
 
 # The top's levels check reads the tile's run, so the top waits for it
 signoff-run-top: signoff-build-top signoff-run-tile
-	$(call signoff_level,bkr_top)
+	$(call signoff_level,bkr_top_leak)
 
-# The project's own checks on the built levels
+# The project's own checks on the ECO's layouts: floorplans, scan shift
+# through every chain and the four-state reset on the routed netlists, and
+# flat timing on the routed netlists and their extraction
+LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_TOP_NETLIST=build/bkr_top/bkr_top.leak.v \
+  RESET_TOP_NETLIST=build/bkr_top/bkr_top.leak.v RESET_NETLIST_RTL="rtl/bkr_pkg.sv build/bkr_tile/leak_views/bkr_tile.v" \
+  FLAT_TOP_NETLIST=build/bkr_top/bkr_top.leak.v FLAT_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v \
+  FLAT_TOP_SPEF_SS=build/bkr_top/bkr_top.leak.spef FLAT_TOP_SPEF_FF=build/bkr_top/bkr_top.leak.spef \
+  FLAT_TILE_SPEF_SS=build/bkr_tile/leak_views/bkr_tile_SS.spef FLAT_TILE_SPEF_FF=build/bkr_tile/leak_views/bkr_tile_FF.spef
+
 signoff-checks: signoff-build-top
 	mkdir -p $(SIGNOFF_STATUS)
-	status=0; $(MAKE) --no-print-directory -j1 -k check-floorplan-tile check-floorplan-tile-final check-floorplan-top \
-	  scan-sim-tile scan-sim-top reset-sim flat-timing || status=$$?; \
+	status=0; $(MAKE) --no-print-directory -j1 -k $(LEAK_CHECK_VARS) check-floorplan-tile check-floorplan-tile-leak \
+	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
 
-# Floorplan targets of the routed tile
+# Floorplan targets of the routed tile, of release 1.0 and of the ECO, and of
+# the ECO's top
 check-floorplan-tile-final: build/bkr_tile/bkr_tile.final.def
 	python3 scripts/check_floorplan.py --def build/bkr_tile/bkr_tile.final.def --config flow/tile/config.mk
+
+check-floorplan-tile-leak: $(LEAK_TILE_DEF)
+	python3 scripts/check_floorplan.py --def $(LEAK_TILE_DEF) --config flow/tile/config.mk
+
+check-floorplan-top-leak: $(LEAK_TOP_DEF)
+	python3 scripts/check_floorplan.py --def $(LEAK_TOP_DEF) --config flow/top/config.mk

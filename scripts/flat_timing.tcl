@@ -24,7 +24,7 @@ proc need_file {name} {
   return $path
 }
 
-# Read the corner's Liberty, LVT and SLVT
+# Read the corner's Liberty in the three flavours
 set corner [setting FLAT_CORNER slow]
 switch -- $corner {
   slow {
@@ -39,7 +39,7 @@ switch -- $corner {
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${lib_corner}_nldm_2*.lib*] {
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${lib_corner}_nldm_2*.lib*] {
   read_liberty $lib
 }
 
@@ -196,7 +196,7 @@ proc arrival_spread {report sample} {
 # Write the report
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-puts $report "Flat timing of bkr_top, mode $mode, corner $corner ($lib_corner, LVT and SLVT), $clocks clocks"
+puts $report "Flat timing of bkr_top, mode $mode, corner $corner ($lib_corner, LVT, RVT and SLVT), $clocks clocks"
 if {$parasitics eq "extracted"} {
   puts $report "Parasitics: extracted SPEF of both levels"
 } else {

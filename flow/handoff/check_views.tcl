@@ -25,7 +25,7 @@ if {$task eq "liberty"} {
 # Time a level in one mode from the hand-off alone, at one corner
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_2*.lib*] {
+foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*] {
   read_liberty $lib
 }
 if {$level eq "bkr_top"} {

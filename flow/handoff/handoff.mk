@@ -4,8 +4,17 @@ HANDOFF := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-TILE_SIGNOFF := build/signoff/bkr_tile
-TOP_SIGNOFF := build/signoff/bkr_top
+# The views come from the leakage ECO's databases (flow/leakage/leakage.mk)
+# and their sign-off runs
+HANDOFF_STAGE := leakage ECO of release 1.1 (make leak-tile, leak-top)
+HANDOFF_TILE_GDS := $(LEAK_TILE_GDS)
+HANDOFF_TOP_GDS := $(LEAK_TOP_GDS)
+HANDOFF_TILE_VIEWS := $(LEAK_TILE_VIEWS)
+HANDOFF_TOP_LEF := $(LEAK_TOP_VIEWS)/bkr_top.lef
+HANDOFF_TOP_DEF := $(LEAK_TOP_DEF)
+HANDOFF_TOP_NETLIST := build/bkr_top/bkr_top.leak.v
+TILE_SIGNOFF := build/signoff/bkr_tile_leak
+TOP_SIGNOFF := build/signoff/bkr_top_leak
 HANDOFF_SCRIPTS := flow/handoff/load_routed.tcl
 handoff_commit = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
 
@@ -22,34 +31,34 @@ $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json:
 	@exit 1
 
 # Layouts, abstracts and the tile's models as built
-$(HANDOFF)/bkr_tile.gds: $(TILE_GDS)
+$(HANDOFF)/bkr_tile.gds: $(HANDOFF_TILE_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bkr_top.gds: $(TOP_GDS)
+$(HANDOFF)/bkr_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bkr_tile.lef: $(TILE_VIEWS)/bkr_tile.lef
+$(HANDOFF)/bkr_tile.lef: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bkr_top.lef: $(TOP_VIEWS)/bkr_top.lef
+$(HANDOFF)/bkr_top.lef: $(HANDOFF_TOP_LEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bkr_tile_%.lib: $(TILE_VIEWS)/bkr_tile.lef
+$(HANDOFF)/bkr_tile_%.lib: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef
 	mkdir -p $(@D)
-	cp $(TILE_VIEWS)/bkr_tile_$*.lib $@
+	cp $(HANDOFF_TILE_VIEWS)/bkr_tile_$*.lib $@
 
 # Routed netlists with scan, and the sign-off extraction of each corner
-$(HANDOFF)/bkr_tile.v: $(TILE_VIEWS)/bkr_tile.lef
+$(HANDOFF)/bkr_tile.v: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef
 	mkdir -p $(@D)
-	cp $(TILE_VIEWS)/bkr_tile.v $@
+	cp $(HANDOFF_TILE_VIEWS)/bkr_tile.v $@
 
-$(HANDOFF)/bkr_top.v: $(TOP_FINAL_DEF)
+$(HANDOFF)/bkr_top.v: $(HANDOFF_TOP_DEF)
 	mkdir -p $(@D)
-	cp build/bkr_top/bkr_top.final.v $@
+	cp $(HANDOFF_TOP_NETLIST) $@
 
 $(HANDOFF)/bkr_tile_%.spef: $(TILE_SIGNOFF)/report.json
 	mkdir -p $(@D)
@@ -93,21 +102,21 @@ $(HANDOFF)/bkr_top_%.lib: $(HANDOFF)/bkr_top.func.sdc $(HANDOFF)/bkr_top.v $(HAN
 # List of the views: file, level, view, the file it was made from, the
 # routed database behind it, and a note
 handoff_entry = --entry '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)'
-TILE_DB := $(TILE_ECO)/6_final.odb
-TOP_DB := $(TOP_ECO)/6_final.odb
+TILE_DB := $(LEAK_TILE)/6_final.odb
+TOP_DB := $(LEAK_TOP)/6_final.odb
 ONE_EXTRACTION := one extraction for every corner as ASAP7 has one set of RC rules
 
 $(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
-	python3 flow/handoff/manifest.py --folder $(HANDOFF) --commit $(handoff_commit) --out $@ \
-	  --signoff bkr_tile $(TILE_SIGNOFF)/report.json $(TILE_GDS) --signoff bkr_top $(TOP_SIGNOFF)/report.json $(TOP_GDS) \
-	  $(call handoff_entry,bkr_tile.gds,bkr_tile,GDS,$(TILE_GDS),$(TILE_DB),) \
-	  $(call handoff_entry,bkr_top.gds,bkr_top,GDS with the tiles merged,$(TOP_GDS),$(TOP_DB),) \
-	  $(call handoff_entry,bkr_tile.lef,bkr_tile,LEF abstract,$(TILE_VIEWS)/bkr_tile.lef,$(TILE_DB),) \
-	  $(call handoff_entry,bkr_top.lef,bkr_top,LEF abstract,$(TOP_VIEWS)/bkr_top.lef,$(TOP_DB),) \
-	  $(call handoff_entry,bkr_tile.v,bkr_tile,routed netlist with scan,$(TILE_VIEWS)/bkr_tile.v,$(TILE_DB),) \
-	  $(call handoff_entry,bkr_top.v,bkr_top,routed netlist with scan,build/bkr_top/bkr_top.final.v,$(TOP_DB),) \
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --commit $(handoff_commit) --out $@ --stage '$(HANDOFF_STAGE)' \
+	  --signoff bkr_tile $(TILE_SIGNOFF)/report.json $(HANDOFF_TILE_GDS) --signoff bkr_top $(TOP_SIGNOFF)/report.json $(HANDOFF_TOP_GDS) \
+	  $(call handoff_entry,bkr_tile.gds,bkr_tile,GDS,$(HANDOFF_TILE_GDS),$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.gds,bkr_top,GDS with the tiles merged,$(HANDOFF_TOP_GDS),$(TOP_DB),) \
+	  $(call handoff_entry,bkr_tile.lef,bkr_tile,LEF abstract,$(HANDOFF_TILE_VIEWS)/bkr_tile.lef,$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.lef,bkr_top,LEF abstract,$(HANDOFF_TOP_LEF),$(TOP_DB),) \
+	  $(call handoff_entry,bkr_tile.v,bkr_tile,routed netlist with scan,$(HANDOFF_TILE_VIEWS)/bkr_tile.v,$(TILE_DB),) \
+	  $(call handoff_entry,bkr_top.v,bkr_top,routed netlist with scan,$(HANDOFF_TOP_NETLIST),$(TOP_DB),) \
 	  $(foreach corner,$(HANDOFF_CORNERS), \
-	    $(call handoff_entry,bkr_tile_$(corner).lib,bkr_tile,Liberty $(corner),$(TILE_VIEWS)/bkr_tile_$(corner).lib,$(TILE_DB),) \
+	    $(call handoff_entry,bkr_tile_$(corner).lib,bkr_tile,Liberty $(corner),$(HANDOFF_TILE_VIEWS)/bkr_tile_$(corner).lib,$(TILE_DB),) \
 	    $(call handoff_entry,bkr_top_$(corner).lib,bkr_top,Liberty $(corner),bkr_top.v + bkr_tile_$(corner).lib + bkr_top_$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION)) \
 	    $(call handoff_entry,bkr_tile_$(corner).spef,bkr_tile,SPEF $(corner),$(TILE_SIGNOFF)/parasitics/$(corner).spef,$(TILE_DB),$(ONE_EXTRACTION)) \
 	    $(call handoff_entry,bkr_top_$(corner).spef,bkr_top,SPEF $(corner),$(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION))) \

@@ -8,7 +8,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  set libs [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_2*.lib*]
+  set libs [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]
   if {[info exists ::env(HANDOFF_TILE_LIB)]} {
     lappend libs [string map [list %C $corner] $::env(HANDOFF_TILE_LIB)]
   }

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stage", required=True, help="the flow stage whose databases the views come from")
     parser.add_argument("--signoff", nargs=3, action="append", default=[], metavar=("LEVEL", "REPORT", "GDS"))
     parser.add_argument("--entry", nargs=6, action="append", default=[],
                         metavar=("FILE", "LEVEL", "VIEW", "FROM", "DATABASE", "NOTE"))
@@ -55,7 +56,7 @@ def main():
             sys.exit(f"manifest: {path} is missing or empty")
         if level not in verdicts:
             sys.exit(f"manifest: no sign-off run is given for {level}")
-        rows.append({"file": name, "level": level, "view": view, "from": source, "database": database,
+        rows.append({"file": name, "level": level, "view": view, "from": source, "stage": args.stage, "database": database,
                      "signoff": verdicts[level], "sha256": sha256(path), "commit": commit, "dirty": dirty,
                      "note": note})
 

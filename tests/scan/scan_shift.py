@@ -14,7 +14,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-F
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "R")
 
 
 def log(text):

@@ -1,0 +1,136 @@
+# Leakage ECO of release 1.1 on the routed databases of release 1.0
+#
+# Each level's cells move in place to a higher threshold flavour of the same
+# function and size where slack allows (flow/leakage/swap.tcl). Nothing is
+# added, moved or rerouted. The tile goes first; the top is then timed and
+# swapped on the tile's new views. Reports and logs go to build/leak.
+
+LEAK_DIR := build/leak
+LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.tcl measure.tcl)
+# Margins of the swap in ps: setup at the slow corner that a swap must keep,
+# and the bars of the check after it (setup at the slow corner, hold at the
+# fast one). The tile's ports keep their slack to within a picosecond, since
+# the top times its paths through them on the tile's view.
+LEAK_SETUP_MARGIN_TILE ?= 20
+LEAK_SETUP_MARGIN_TOP ?= 20
+LEAK_PORT_ALLOWANCE_TILE ?= 1
+LEAK_SETUP_MIN := 15
+LEAK_HOLD_MIN := 5
+# The flow's GDS merge takes the cells of every flavour named here
+LEAK_FLOW_VT := ASAP7_USE_VT='LVT SLVT RVT'
+
+LEAK_TILE := build/bkr_tile/flow/results/asap7/bkr_tile/leak
+LEAK_TILE_DEF := build/bkr_tile/bkr_tile.leak.def
+LEAK_TILE_GDS := build/bkr_tile/bkr_tile.leak.gds
+LEAK_TILE_VIEWS := build/bkr_tile/leak_views
+LEAK_TOP := build/bkr_top/flow/results/asap7/bkr_top/leak
+LEAK_TOP_DEF := build/bkr_top/bkr_top.leak.def
+LEAK_TOP_GDS := build/bkr_top/bkr_top.leak.gds
+LEAK_TOP_VIEWS := build/bkr_top/leak_views
+
+.PHONY: leak-tile leak-top leak-measure leak-check-tile leak-check-top
+leak-tile: $(LEAK_TILE_DEF) $(LEAK_TILE_GDS) $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_DIR)/bkr_tile_checks.txt
+leak-top: $(LEAK_TOP_DEF) $(LEAK_TOP_GDS) $(LEAK_TOP_VIEWS)/bkr_top.lef $(LEAK_DIR)/bkr_top_checks.txt
+leak-measure: $(LEAK_DIR)/measure.txt
+
+# Run a leakage script: script, log, settings
+leak_run = $(3) $(call run_layout_script,flow/leakage/$(1),$(2))
+
+# Swap, then write the DEF and netlist: level, start database, SS parasitics,
+# margin, result folder, tile model pattern, extraction (0 or 1), port
+# allowance
+define leak_swap
+	rm -rf $(5)
+	mkdir -p $(5) $(LEAK_DIR)
+	$(call leak_run,swap.tcl,$(LEAK_DIR)/$(1)_swap.log,LEAK_DB_IN=$(2) LEAK_SDC=constraints/$(1).func.sdc LEAK_SPEF=$(3) \
+	  LEAK_SETUP_MARGIN=$(4) LEAK_DB_OUT=$(5)/6_final.odb LEAK_SWAPS=$(LEAK_DIR)/$(1)_swaps.txt LEAK_TILE_LIB=$(6) \
+	  LEAK_PORT_ALLOWANCE=$(8))
+	$(call leak_run,finish.tcl,$(LEAK_DIR)/$(1)_finish.log,LEAK_DB=$(5)/6_final.odb LEAK_EXTRACT=$(7))
+endef
+
+# Time the swapped level in each mode at the slow and the fast corner, each
+# in a session of its own, and fail below the bars: level, database,
+# parasitics with %C for the corner, tile model pattern
+define leak_checks
+	rm -f $(LEAK_DIR)/$(1)_checks.txt
+	for mode in func shift; do for corner in SS FF; do \
+	  $(call leak_run,check.tcl,$(LEAK_DIR)/$(1)_check_$${mode}_$$corner.log,LEAK_CORNER=$$corner LEAK_DB=$(2) \
+	    LEAK_SDC=constraints/$(1).$$mode.sdc LEAK_SPEF=$$(echo $(3) | sed "s/%C/$$corner/") LEAK_TILE_LIB=$(4) \
+	    LEAK_SETUP_MIN=$$([ $$corner = SS ] && echo $(LEAK_SETUP_MIN)) LEAK_HOLD_MIN=$$([ $$corner = FF ] && echo $(LEAK_HOLD_MIN))); \
+	done; done
+	grep -h '^leak: check ' $(LEAK_DIR)/$(1)_check_*.log > $(LEAK_DIR)/$(1)_checks.txt.part
+	mv $(LEAK_DIR)/$(1)_checks.txt.part $(LEAK_DIR)/$(1)_checks.txt
+	cat $(LEAK_DIR)/$(1)_checks.txt
+endef
+
+# The tile
+$(LEAK_TILE)/6_final.odb: $(TILE_ECO)/6_final.odb $(TILE_VIEWS)/bkr_tile.lef $(LEAK_SCRIPTS) \
+  constraints/bkr_tile.func.sdc constraints/bkr_tile.common.sdc
+	$(call leak_swap,bkr_tile,$(TILE_ECO)/6_final.odb,$(TILE_VIEWS)/bkr_tile_SS.spef,$(LEAK_SETUP_MARGIN_TILE),$(LEAK_TILE),,0,$(LEAK_PORT_ALLOWANCE_TILE))
+
+$(LEAK_TILE_DEF): $(LEAK_TILE)/6_final.odb
+	cp $(LEAK_TILE)/6_final.def $@
+	cp $(LEAK_TILE)/6_final.v build/bkr_tile/bkr_tile.leak.v
+
+$(LEAK_TILE_GDS): $(LEAK_TILE)/6_final.odb
+	mkdir -p build/bkr_tile/flow/logs/asap7/bkr_tile/leak build/bkr_tile/flow/reports/asap7/bkr_tile/leak
+	$(call timed,$(tile_flow_step) FLOW_VARIANT=leak $(LEAK_FLOW_VT) do-gds 2>&1 | tee build/bkr_tile/leak_gds.log,leak gds)
+	cp $(LEAK_TILE)/6_final.gds $@
+
+$(LEAK_TILE_VIEWS)/bkr_tile.lef: $(LEAK_TILE)/6_final.odb constraints/bkr_tile.func.sdc constraints/bkr_tile.common.sdc \
+  flow/common/write_abstract.tcl flow/leakage/write_views.tcl
+	mkdir -p $(LEAK_TILE_VIEWS)
+	for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LEAK_TILE)/6_final.odb VIEW_ROUTED=1 VIEW_SDC=constraints/bkr_tile.func.sdc VIEW_DIR=$(LEAK_TILE_VIEWS) \
+	    $(call run_layout_script,flow/leakage/write_views.tcl,$(LEAK_TILE_VIEWS)/write_$$corner.log); \
+	done
+
+$(LEAK_DIR)/bkr_tile_checks.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TILE_VIEWS)/bkr_tile.lef
+	$(call leak_checks,bkr_tile,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
+
+# The top, on the tile's new views
+LEAK_TOP_TILE_LIB := $(LEAK_TILE_VIEWS)/bkr_tile_%C.lib
+
+$(LEAK_TOP)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_FINAL_DEF) $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_SCRIPTS) \
+  constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
+	$(call leak_swap,bkr_top,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(LEAK_SETUP_MARGIN_TOP),$(LEAK_TOP),$(LEAK_TOP_TILE_LIB),1,)
+
+$(LEAK_TOP_DEF): $(LEAK_TOP)/6_final.odb
+	cp $(LEAK_TOP)/6_final.def $@
+	cp $(LEAK_TOP)/6_final.v build/bkr_top/bkr_top.leak.v
+	cp $(LEAK_TOP)/6_final.spef build/bkr_top/bkr_top.leak.spef
+
+$(LEAK_TOP_GDS): $(LEAK_TOP)/6_final.odb $(LEAK_TILE_GDS)
+	mkdir -p build/bkr_top/flow/logs/asap7/bkr_top/leak build/bkr_top/flow/reports/asap7/bkr_top/leak
+	$(top_flow_make) FLOW_VARIANT=leak $(LEAK_FLOW_VT) ADDITIONAL_GDS=$(PROJECT_DIR)/$(LEAK_TILE_GDS) do-gds 2>&1 | tee build/bkr_top/leak_gds.log
+	cp $(LEAK_TOP)/6_final.gds $@
+
+$(LEAK_TOP_VIEWS)/bkr_top.lef: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF) flow/top/write_lef.tcl
+	mkdir -p $(LEAK_TOP_VIEWS)
+	VIEW_DB=$(LEAK_TOP)/6_final.odb VIEW_LEF=$@ $(call run_layout_script,flow/top/write_lef.tcl,$(LEAK_TOP_VIEWS)/write_lef.log)
+	cp build/bkr_top/bkr_top.leak.v build/bkr_top/bkr_top.leak.spef $(LEAK_TOP_VIEWS)/
+
+$(LEAK_DIR)/bkr_top_checks.txt: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF)
+	$(call leak_checks,bkr_top,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
+
+# Leakage by kind and flavour at TT and SS, and the slack histogram at SS,
+# before and after the ECO, each in a session of its own: level, label,
+# database, parasitics with %C, tile model pattern
+define leak_measure
+	for corner in TT SS; do \
+	  $(call leak_run,measure.tcl,$(LEAK_DIR)/measure_$(1)_$(2)_$$corner.log,LEAK_CORNER=$$corner LEAK_DB=$(3) \
+	    LEAK_SDC=constraints/$(1).func.sdc LEAK_SPEF=$$(echo $(4) | sed "s/%C/$$corner/") LEAK_TILE_LIB=$(5) LEAK_LABEL=$(2) \
+	    LEAK_SETUP_MARGIN=$(LEAK_SETUP_MIN)); \
+	done
+endef
+
+$(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_DEF)
+	mkdir -p $(LEAK_DIR)
+	$(call leak_measure,bkr_tile,release,$(TILE_ECO)/6_final.odb,$(TILE_VIEWS)/bkr_tile_%C.spef,)
+	$(call leak_measure,bkr_tile,eco,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
+	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(TILE_VIEWS)/bkr_tile_%C.lib)
+	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
+	grep -h -A12 '^leak: leakage at\|^leak: setup slack at' $(LEAK_DIR)/measure_*.log | grep -v '^--' > $@.part
+	grep -h '^leak: total\|^leak: worst\|ends below' $(LEAK_DIR)/measure_*.log >> $@.part
+	mv $@.part $@
+	cat $@
