@@ -236,8 +236,9 @@ proc swap_pass {from to} {
     if {$threshold < $margin} {
       continue
     }
-    # Swap every cell of the flavour whose worst path has the slack
-    set batch [dict create]
+    # Swap every cell of the flavour whose worst path has the slack, all
+    # taken from the timing before the batch
+    set chosen {}
     dict for {name inst} $candidates {
       if {[dict exists $failed $name] || [flavour [[$inst getMaster] getName]] ne $from} {
         continue
@@ -246,6 +247,10 @@ proc swap_pass {from to} {
       if {$slack ne "" && $slack < $threshold} {
         continue
       }
+      lappend chosen $name $inst
+    }
+    set batch [dict create]
+    foreach {name inst} $chosen {
       if {[swap_to $inst $to]} {
         dict set batch $name $inst
         dict set in_pass $name $inst
