@@ -76,10 +76,12 @@ if {$start_setup < $margin} {
   puts "leak: the start is below the margin already; ends below it are held where they are"
 }
 
-# Candidates: every cell but the clock tree, clock gates, tiles and physical
-# cells, by name with its odb instance
+# Candidates: every cell but the clock tree, clock gates, tiles, physical
+# cells and cells that the flow marked not to be touched (the top's scan
+# enable trunk), by name with its odb instance
 set candidates [dict create]
 set kind_of [dict create]
+set untouched 0
 foreach inst [$block getInsts] {
   set kind [cell_kind $inst]
   if {$kind ni {sequential combinational buffer hold}} {
@@ -87,6 +89,10 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[dict exists $keep $name]} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    incr untouched
     continue
   }
   dict set candidates $name $inst
@@ -119,7 +125,7 @@ if {[info commands at_mean_arrival] ne ""} {
 } else {
   puts "leak: the constraints name no reference register"
 }
-puts "leak: [dict size $candidates] cells may be swapped"
+puts "leak: [dict size $candidates] cells may be swapped; $untouched marked not to be touched keep their flavour"
 
 # A hardened block's Liberty view carries its port paths into the top, so
 # there each picosecond lost at a port is lost on the top's path as well.
