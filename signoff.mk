@@ -28,15 +28,16 @@ signoff:
 signoff-build-tile:
 	$(MAKE) --no-print-directory -j1 place-tile cts-tile grt-tile route-tile eco-tile gds-tile views-tile image-tile leak-tile
 
-# Sign-off of a level, keeping its exit status for the verdict: level
+# Sign-off of a level, keeping its exit status for the verdict:
+# configuration, level whose SIGNOFF_ARGS_ it takes
 define signoff_level
 	mkdir -p $(SIGNOFF_STATUS)
-	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS_$(1)) || status=$$?; \
+	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS_$(2)) || status=$$?; \
 	  echo "sign-off of $(1): exit $$status" | tee $(SIGNOFF_STATUS)/$(1)
 endef
 
 signoff-run-tile: signoff-build-tile
-	$(call signoff_level,bkr_tile_leak)
+	$(call signoff_level,bkr_tile_leak,bkr_tile)
 
 # The top on the tile's views to GDS, then its leakage ECO on the tile's
 # ECO views, and the tables of leakage and slack before and after
@@ -46,7 +47,7 @@ signoff-build-top: signoff-build-tile
 
 # The top's levels check reads the tile's run, so the top waits for it
 signoff-run-top: signoff-build-top signoff-run-tile
-	$(call signoff_level,bkr_top_leak)
+	$(call signoff_level,bkr_top_leak,bkr_top)
 
 # The project's own checks on the ECO's layouts: floorplans, scan shift
 # through every chain and the four-state reset on the routed netlists, and
