@@ -114,8 +114,9 @@ def read_lef(paths):
 def lef_files(config):
     lef_dir = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
     files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    for vt in config.get("ASAP7_USE_VT", "RVT").split():
-        tag = {"LVT": "L", "SLVT": "SL", "RVT": "R"}[vt]
+    # Every flavour of the kit, since the leakage ECO swaps cells to RVT
+    # after the flow, which placed only those of ASAP7_USE_VT
+    for tag in ("L", "SL", "R"):
         files.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{tag}_1x_220121a.lef"))
     files += config.get("ADDITIONAL_LEFS", "").split()
     return [path for path in files if os.path.exists(path)]
