@@ -80,9 +80,43 @@ def check_fast_model(folder, level, pin, clock):
     return True
 
 
+def cell_leakage(path):
+    """The cell_leakage_power of a view in the library's unit, or None."""
+    with open(path) as handle:
+        found = re.findall(r"\bcell_leakage_power\s*:\s*([-\d.eE+]+)\s*;", handle.read())
+    return float(found[0]) if len(found) == 1 else None
+
+
+def check_leakage(folder, tiles):
+    """Each view carries one positive leakage, more at SS than at TT, and the
+    top's takes in its tiles'."""
+    values = {}
+    ok = True
+    for level in LEVELS:
+        for corner in CORNERS:
+            value = cell_leakage(os.path.join(folder, f"{level}_{corner}.lib"))
+            if value is None or value <= 0:
+                print(f"check: FAIL {level}_{corner}.lib has no single positive cell_leakage_power")
+                ok = False
+                continue
+            values[level, corner] = value
+            print(f"check: {level}_{corner}.lib leaks {value * 1e-9:.4f} mW")
+    for level in LEVELS:
+        if (level, "SS") in values and (level, "TT") in values and not values[level, "SS"] > values[level, "TT"]:
+            print(f"check: FAIL {level}_SS.lib leaks no more than {level}_TT.lib")
+            ok = False
+    for corner in CORNERS:
+        if ("bkr_top", corner) in values and ("bkr_tile", corner) in values \
+                and not values["bkr_top", corner] > tiles * values["bkr_tile", corner]:
+            print(f"check: FAIL bkr_top_{corner}.lib leaks less than its {tiles} tiles")
+            ok = False
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", default="build/handoff")
+    parser.add_argument("--tiles", type=int, default=16, help="tiles in the top")
     args = parser.parse_args()
 
     results = []
@@ -94,6 +128,7 @@ def main():
             results.append(check_sdc(args.folder, level, mode))
     results.append(check_fast_model(args.folder, "bkr_tile", "bcast_credit", "core_clk"))
     results.append(check_fast_model(args.folder, "bkr_top", "pix_valid", "core_clk"))
+    results.append(check_leakage(args.folder, args.tiles))
 
     failed = results.count(False)
     print(f"check-handoff: {len(results) - failed} passed, {failed} failed")

@@ -47,9 +47,14 @@ $(HANDOFF)/bkr_top.lef: $(HANDOFF_TOP_LEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bkr_tile_%.lib: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef
-	mkdir -p $(@D)
-	cp $(HANDOFF_TILE_VIEWS)/bkr_tile_$*.lib $@
+# The tile's timing view of each corner with the leakage of its routed
+# netlist at that corner, one corner a session
+$(HANDOFF)/bkr_tile_%.lib: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef $(HANDOFF)/bkr_tile.v flow/handoff/tile_leakage.tcl \
+  flow/handoff/leakage.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_TOP=bkr_tile HANDOFF_CORNERS=$* HANDOFF_LEFS= HANDOFF_NETLIST=$(HANDOFF)/bkr_tile.v \
+	  HANDOFF_LIB=$(HANDOFF_TILE_VIEWS)/bkr_tile_$*.lib HANDOFF_OUT=$@ \
+	  $(call run_layout_script,flow/handoff/tile_leakage.tcl,$(HANDOFF_LOGS)/bkr_tile_$*.lib.log)
 
 # Routed netlists with scan, and the sign-off extraction of each corner
 $(HANDOFF)/bkr_tile.v: $(HANDOFF_TILE_VIEWS)/bkr_tile.lef
@@ -92,7 +97,7 @@ $(HANDOFF)/bkr_top.%.sdc: constraints/bkr_top.%.sdc constraints/bkr_top.common.s
 # SDC without port drivers. ASAP7 has one set of extraction rules, so every
 # corner reads the same parasitics.
 $(HANDOFF)/bkr_top_%.lib: $(HANDOFF)/bkr_top.func.sdc $(HANDOFF)/bkr_top.v $(HANDOFF)/bkr_top_%.spef \
-  $(HANDOFF)/bkr_tile_%.lib $(HANDOFF)/bkr_tile.lef flow/handoff/write_model.tcl $(HANDOFF_SCRIPTS)
+  $(HANDOFF)/bkr_tile_%.lib $(HANDOFF)/bkr_tile.lef flow/handoff/write_model.tcl flow/handoff/leakage.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_TOP=bkr_top HANDOFF_CORNERS=$* HANDOFF_SDC=$< \
 	  HANDOFF_LEFS=$(HANDOFF)/bkr_tile.lef HANDOFF_TILE_LIB=$(HANDOFF)/bkr_tile_$*.lib \
@@ -116,8 +121,8 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	  $(call handoff_entry,bkr_tile.v,bkr_tile,routed netlist with scan,$(HANDOFF_TILE_VIEWS)/bkr_tile.v,$(TILE_DB),) \
 	  $(call handoff_entry,bkr_top.v,bkr_top,routed netlist with scan,$(HANDOFF_TOP_NETLIST),$(TOP_DB),) \
 	  $(foreach corner,$(HANDOFF_CORNERS), \
-	    $(call handoff_entry,bkr_tile_$(corner).lib,bkr_tile,Liberty $(corner),$(HANDOFF_TILE_VIEWS)/bkr_tile_$(corner).lib,$(TILE_DB),) \
-	    $(call handoff_entry,bkr_top_$(corner).lib,bkr_top,Liberty $(corner),bkr_top.v + bkr_tile_$(corner).lib + bkr_top_$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION)) \
+	    $(call handoff_entry,bkr_tile_$(corner).lib,bkr_tile,Liberty $(corner),$(HANDOFF_TILE_VIEWS)/bkr_tile_$(corner).lib + bkr_tile.v,$(TILE_DB),leakage of the routed netlist added) \
+	    $(call handoff_entry,bkr_top_$(corner).lib,bkr_top,Liberty $(corner),bkr_top.v + bkr_tile_$(corner).lib + bkr_top_$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION); leakage of the routed netlist and its tiles added) \
 	    $(call handoff_entry,bkr_tile_$(corner).spef,bkr_tile,SPEF $(corner),$(TILE_SIGNOFF)/parasitics/$(corner).spef,$(TILE_DB),$(ONE_EXTRACTION)) \
 	    $(call handoff_entry,bkr_top_$(corner).spef,bkr_top,SPEF $(corner),$(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION))) \
 	  $(foreach mode,$(HANDOFF_MODES), \

@@ -21,7 +21,12 @@ foreach clock {core_clk ring_clk} {
   puts [format "model: %s insertion at %s, mean over the registers %.1f ps" $clock $corners [mean_clock_arrival $clock]]
 }
 
-# Write the model
+# Write the model, then add the leakage of the top's cells and of the tiles
+# at this corner, which the model does not carry
 set design $::env(HANDOFF_TOP)
-write_timing_model -library_name ${design}_$corners -cell_name $design $::env(HANDOFF_OUT)
+write_timing_model -library_name ${design}_$corners -cell_name $design $::env(HANDOFF_OUT).model
+source $::env(PROJECT_DIR)/flow/handoff/leakage.tcl
+add_cell_leakage $::env(HANDOFF_OUT).model $::env(HANDOFF_OUT) $design [netlist_leakage] \
+  "leakage of the routed netlist and its tiles at $corners with the default switching activity, added by flow/handoff/write_model.tcl"
+file delete $::env(HANDOFF_OUT).model
 puts "model: wrote $::env(HANDOFF_OUT)"
