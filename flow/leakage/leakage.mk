@@ -130,7 +130,8 @@ $(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK
 	$(call leak_measure,bkr_tile,eco,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
 	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(TILE_VIEWS)/bkr_tile_%C.lib)
 	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
-	grep -h -A12 '^leak: leakage at\|^leak: setup slack at' $(LEAK_DIR)/measure_*.log | grep -v '^--' > $@.part
-	grep -h '^leak: total\|^leak: worst\|ends below' $(LEAK_DIR)/measure_*.log >> $@.part
+	for run in bkr_tile_release bkr_tile_eco bkr_top_release bkr_top_eco; do for corner in TT SS; do \
+	  awk '/^leak: / { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' $(LEAK_DIR)/measure_$${run}_$$corner.log; \
+	done; done > $@.part
 	mv $@.part $@
 	cat $@
