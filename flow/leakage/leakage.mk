@@ -113,11 +113,11 @@ $(LEAK_TOP_VIEWS)/bkr_top.lef: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF) flow/top/
 $(LEAK_DIR)/bkr_top_checks.txt: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF)
 	$(call leak_checks,bkr_top,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
 
-# Leakage by kind and flavour at TT and SS, and the slack histogram at SS,
+# Leakage by kind and flavour at TT, SS and FF, and the slack histogram at SS,
 # before and after the ECO, each in a session of its own: level, label,
 # database, parasitics with %C, tile model pattern
 define leak_measure
-	for corner in TT SS; do \
+	for corner in TT SS FF; do \
 	  $(call leak_run,measure.tcl,$(LEAK_DIR)/measure_$(1)_$(2)_$$corner.log,LEAK_CORNER=$$corner LEAK_DB=$(3) \
 	    LEAK_SDC=constraints/$(1).func.sdc LEAK_SPEF=$$(echo $(4) | sed "s/%C/$$corner/") LEAK_TILE_LIB=$(5) LEAK_LABEL=$(2) \
 	    LEAK_SETUP_MARGIN=$(LEAK_SETUP_MIN)); \
@@ -130,7 +130,7 @@ $(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK
 	$(call leak_measure,bkr_tile,eco,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
 	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(TILE_VIEWS)/bkr_tile_%C.lib)
 	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
-	for run in bkr_tile_release bkr_tile_eco bkr_top_release bkr_top_eco; do for corner in TT SS; do \
+	for run in bkr_tile_release bkr_tile_eco bkr_top_release bkr_top_eco; do for corner in TT SS FF; do \
 	  awk '/^leak: / { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' $(LEAK_DIR)/measure_$${run}_$$corner.log; \
 	done; done > $@.part
 	mv $@.part $@
