@@ -21,8 +21,9 @@ FLOW_TOOL_ARGS += ROUTED_REPAIR_TCL=$(PROJECT_DIR)/$(ROUTED_REPAIR_HOOK)
 # route turns it off by this hook.
 TOP_FLOW_TOOL_ARGS := REPAIR_SETTINGS_TCL=$(PROJECT_DIR)/tools/repair_settings.tcl
 
-# Liberty of the equivalence check: the slow corner in LVT and in SLVT, which repair may use
-SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+# Liberty of the equivalence check: the slow corner in LVT and in SLVT, which
+# repair may use, and in RVT, which the leakage ECO swaps cells to
+SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz))
 
