@@ -50,8 +50,9 @@ signoff-run-top: signoff-build-top signoff-run-tile
 	$(call signoff_level,bkr_top_leak,bkr_top)
 
 # The project's own checks on the ECO's layouts: floorplans, scan shift
-# through every chain and the four-state reset on the routed netlists, and
-# flat timing on the routed netlists and their extraction
+# through every chain and the four-state reset on the routed netlists, flat
+# timing on the routed netlists and their extraction, and the tile's ECO
+# netlist proved against the RTL
 LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_TOP_NETLIST=build/bkr_top/bkr_top.leak.v \
   RESET_TOP_NETLIST=build/bkr_top/bkr_top.leak.v RESET_NETLIST_RTL="rtl/bkr_pkg.sv build/bkr_tile/leak_views/bkr_tile.v" \
   FLAT_TOP_NETLIST=build/bkr_top/bkr_top.leak.v FLAT_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v \
@@ -61,7 +62,7 @@ LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_T
 signoff-checks: signoff-build-top
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(MAKE) --no-print-directory -j1 -k $(LEAK_CHECK_VARS) check-floorplan-tile check-floorplan-tile-leak \
-	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing || status=$$?; \
+	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing equiv-tile-leak || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
 
 # Floorplan targets of the routed tile, of release 1.0 and of the ECO, and of

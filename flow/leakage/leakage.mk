@@ -135,3 +135,16 @@ $(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK
 	done; done > $@.part
 	mv $@.part $@
 	cat $@
+
+# The tile's ECO netlist proved against the RTL with scan held off, as the
+# placed tile is (equiv-tile): a netlist without scan outputs, then the proof
+LEAK_TILE_CHECK_NETLIST := build/bkr_tile/bkr_tile.leak.noscan.v
+
+.PHONY: equiv-tile-leak
+equiv-tile-leak: $(LEAK_TILE_CHECK_NETLIST)
+	$(call check_equivalence,bkr_tile,build/bkr_tile/equivalence_leak,$(LEAK_TILE_CHECK_NETLIST),$(TILE_SYNTH)/stages,core_clk)
+
+$(LEAK_TILE_CHECK_NETLIST): $(LEAK_TILE)/6_final.odb flow/common/write_views.tcl
+	mkdir -p $(LEAK_DIR)
+	VIEW_DB=$(LEAK_TILE)/6_final.odb VIEW_DEF=$(LEAK_DIR)/bkr_tile_check.def VIEW_NETLIST=$(LEAK_DIR)/bkr_tile_check.v \
+	  VIEW_CHECK_NETLIST=$@ $(call run_layout_script,flow/common/write_views.tcl,$(LEAK_DIR)/bkr_tile_check_netlist.log)
