@@ -12,6 +12,19 @@ bkr_tile,setup_slack_ns,0.038316
 bkr_tile,synth_cells,23433
 bkr_tile,timed_endpoints,19380
 bkr_tile,wire_length_um,260971
+bkr_tile_leak,bench_cycles_per_kpixel,1663
+bkr_tile_leak,cell_area_um2,4564.84
+bkr_tile_leak,core_area_um2,7915.34
+bkr_tile_leak,die_area_um2,8327.66
+bkr_tile_leak,excepted_endpoints,0
+bkr_tile_leak,exceptions,1
+bkr_tile_leak,hold_slack_ns,0.00923
+bkr_tile_leak,period_ns,0.941
+bkr_tile_leak,power_mw,7.28568
+bkr_tile_leak,setup_slack_ns,0.027403
+bkr_tile_leak,synth_cells,23433
+bkr_tile_leak,timed_endpoints,19380
+bkr_tile_leak,wire_length_um,260971
 bkr_top,bench_cycles_per_kpixel,1663
 bkr_top,cell_area_um2,5760.35
 bkr_top,core_area_um2,22447.1
