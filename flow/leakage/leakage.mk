@@ -7,6 +7,7 @@
 
 LEAK_DIR := build/leak
 LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.tcl measure.tcl)
+LEAK_TOP_SCRIPTS := $(LEAK_SCRIPTS) flow/leakage/extract.tcl flow/leakage/hold_keep.tcl
 # Margins of the swap in ps: setup at the slow corner that a swap must keep,
 # and the bars of the check after it (setup at the slow corner, hold at the
 # fast one). The tile's ports keep their slack to within a picosecond, since
@@ -14,6 +15,14 @@ LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.
 LEAK_SETUP_MARGIN_TILE ?= 20
 LEAK_SETUP_MARGIN_TOP ?= 20
 LEAK_PORT_ALLOWANCE_TILE ?= 1
+LEAK_PORT_ALLOWANCE_TOP ?= 1
+# At the top, registers with less hold slack than this at FF, in ps, keep
+# their cells, since the swap times setup only
+LEAK_HOLD_KEEP_TOP ?= 15
+# At the top, paths through the tiles' pins keep this much setup slack at SS
+# in ps, or what they had less the allowance, since flat timing reads them
+# worse than the tile's view does
+LEAK_BLOCK_PIN_SLACK_TOP ?= 30
 LEAK_SETUP_MIN := 15
 LEAK_HOLD_MIN := 5
 # The flow's GDS merge takes the cells of every flavour named here
@@ -38,14 +47,21 @@ leak_run = $(3) $(call run_layout_script,flow/leakage/$(1),$(2))
 
 # Swap, then write the DEF and netlist: level, start database, SS parasitics,
 # margin, result folder, tile model pattern, extraction (0 or 1), port
-# allowance
+# allowance, file of cells to keep, floor of the paths through tile pins
 define leak_swap
 	rm -rf $(5)
 	mkdir -p $(5) $(LEAK_DIR)
 	$(call leak_run,swap.tcl,$(LEAK_DIR)/$(1)_swap.log,LEAK_DB_IN=$(2) LEAK_SDC=constraints/$(1).func.sdc LEAK_SPEF=$(3) \
 	  LEAK_SETUP_MARGIN=$(4) LEAK_DB_OUT=$(5)/6_final.odb LEAK_SWAPS=$(LEAK_DIR)/$(1)_swaps.txt LEAK_TILE_LIB=$(6) \
-	  LEAK_PORT_ALLOWANCE=$(8))
+	  LEAK_PORT_ALLOWANCE=$(8) LEAK_KEEP=$(9) LEAK_BLOCK_PIN_SLACK=$(10))
 	$(call leak_run,finish.tcl,$(LEAK_DIR)/$(1)_finish.log,LEAK_DB=$(5)/6_final.odb LEAK_EXTRACT=$(7))
+endef
+
+# Extract a routed DEF in OpenROAD: DEF, abstracts of its blocks, SPEF
+define leak_extract
+	mkdir -p $(LEAK_DIR)
+	EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_SPEF=$(3) \
+	  openroad -exit -no_init -threads $(THREADS) flow/leakage/extract.tcl 2>&1 | tee $(LEAK_DIR)/$(notdir $(3)).log
 endef
 
 # Time the swapped level in each mode at the slow and the fast corner, each
@@ -88,12 +104,26 @@ $(LEAK_TILE_VIEWS)/bkr_tile.lef: $(LEAK_TILE)/6_final.odb constraints/bkr_tile.f
 $(LEAK_DIR)/bkr_tile_checks.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TILE_VIEWS)/bkr_tile.lef
 	$(call leak_checks,bkr_tile,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
 
-# The top, on the tile's new views
+# The top, on the tile's new views. The top's swap and checks time on an
+# extraction in OpenROAD (flow/leakage/extract.tcl), of release 1.0's routed
+# DEF before the swap and of the ECO's DEF after it.
 LEAK_TOP_TILE_LIB := $(LEAK_TILE_VIEWS)/bkr_tile_%C.lib
+LEAK_TOP_RELEASE_SPEF := $(LEAK_DIR)/bkr_top_release.spef
 
-$(LEAK_TOP)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_FINAL_DEF) $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_SCRIPTS) \
-  constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
-	$(call leak_swap,bkr_top,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(LEAK_SETUP_MARGIN_TOP),$(LEAK_TOP),$(LEAK_TOP_TILE_LIB),1,)
+$(LEAK_TOP_RELEASE_SPEF): $(TOP_FINAL_DEF) $(TILE_VIEWS)/bkr_tile.lef flow/leakage/extract.tcl
+	$(call leak_extract,$(TOP_FINAL_DEF),$(TILE_VIEWS)/bkr_tile.lef,$@)
+
+# Registers of the top with little hold slack at FF keep their cells
+LEAK_TOP_HOLD_KEEP := $(LEAK_DIR)/bkr_top_hold_keep.txt
+$(LEAK_TOP_HOLD_KEEP): $(TOP_ECO)/6_final.odb $(LEAK_TOP_RELEASE_SPEF) $(LEAK_TILE_VIEWS)/bkr_tile.lef flow/leakage/hold_keep.tcl \
+  flow/leakage/leakage.tcl constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
+	$(call leak_run,hold_keep.tcl,$(LEAK_DIR)/bkr_top_hold_keep.log,LEAK_DB=$(TOP_ECO)/6_final.odb LEAK_SDC=constraints/bkr_top.func.sdc \
+	  LEAK_SPEF=$(LEAK_TOP_RELEASE_SPEF) LEAK_TILE_LIB=$(LEAK_TOP_TILE_LIB) LEAK_HOLD_KEEP=$(LEAK_HOLD_KEEP_TOP) LEAK_KEEP_OUT=$@)
+
+$(LEAK_TOP)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_FINAL_DEF) $(LEAK_TOP_RELEASE_SPEF) $(LEAK_TOP_HOLD_KEEP) \
+  $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_SCRIPTS) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
+	$(call leak_swap,bkr_top,$(TOP_ECO)/6_final.odb,$(LEAK_TOP_RELEASE_SPEF),$(LEAK_SETUP_MARGIN_TOP),$(LEAK_TOP),$(LEAK_TOP_TILE_LIB),0,$(LEAK_PORT_ALLOWANCE_TOP),$(LEAK_TOP_HOLD_KEEP),$(LEAK_BLOCK_PIN_SLACK_TOP))
+	$(call leak_extract,$(LEAK_TOP)/6_final.def,$(LEAK_TILE_VIEWS)/bkr_tile.lef,$(LEAK_TOP)/6_final.spef)
 
 $(LEAK_TOP_DEF): $(LEAK_TOP)/6_final.odb
 	cp $(LEAK_TOP)/6_final.def $@
@@ -124,11 +154,12 @@ define leak_measure
 	done
 endef
 
-$(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_DEF)
+$(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_DEF) \
+  $(LEAK_TOP_RELEASE_SPEF)
 	mkdir -p $(LEAK_DIR)
 	$(call leak_measure,bkr_tile,release,$(TILE_ECO)/6_final.odb,$(TILE_VIEWS)/bkr_tile_%C.spef,)
 	$(call leak_measure,bkr_tile,eco,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
-	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,build/bkr_top/bkr_top.final.spef,$(TILE_VIEWS)/bkr_tile_%C.lib)
+	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,$(LEAK_TOP_RELEASE_SPEF),$(TILE_VIEWS)/bkr_tile_%C.lib)
 	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
 	for run in bkr_tile_release bkr_tile_eco bkr_top_release bkr_top_eco; do for corner in TT SS FF; do \
 	  awk '/^leak: / { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' $(LEAK_DIR)/measure_$${run}_$$corner.log; \

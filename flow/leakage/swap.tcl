@@ -23,7 +23,10 @@ set db [ord::get_db]
 # Cells not to swap, one instance name a line
 set keep [dict create]
 set keep_file [setting LEAK_KEEP]
-if {$keep_file ne "" && [file readable $keep_file]} {
+if {$keep_file ne "" && ![file readable $keep_file]} {
+  fail "LEAK_KEEP: no file $keep_file"
+}
+if {$keep_file ne ""} {
   set stream [open $keep_file]
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
@@ -143,7 +146,33 @@ if {$allowance ne ""} {
   puts "leak: [dict size $port_floor] timed ports keep their slack to within $allowance ps"
 }
 
-# Worst paths through the ports that fell below their floor
+# At the top the pins of the hardened tiles get a floor too: flat timing
+# across the levels read up to 7 ps less on a path into a tile than the
+# tile's view did. A path through a tile pin keeps LEAK_BLOCK_PIN_SLACK ps,
+# or its slack at the start less the allowance where that is lower.
+set block_floor [dict create]
+set block_slack [setting LEAK_BLOCK_PIN_SLACK]
+if {$allowance ne "" && $block_slack ne ""} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+      if {[get_property $pin direction] ni {input output}} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && [string is double -strict $slack] && $slack < 1e20} {
+        dict set block_floor [get_full_name $pin] [list $pin [expr {min($slack - $allowance, $block_slack)}]]
+      }
+    }
+  }
+  if {[dict size $block_floor]} {
+    puts "leak: [dict size $block_floor] timed pins of hardened tiles keep $block_slack ps, or their slack to within $allowance ps"
+  }
+}
+
+# Worst paths through the ports and tile pins that fell below their floor
 proc port_ends {} {
   set ends {}
   dict for {name floor} $::port_floor {
@@ -156,6 +185,13 @@ proc port_ends {} {
     } else {
       lappend ends {*}[find_timing_paths -to $port -group_path_count 1 -endpoint_path_count 1]
     }
+  }
+  dict for {name entry} $::block_floor {
+    lassign $entry pin floor
+    if {[get_property $pin slack_max] >= $floor} {
+      continue
+    }
+    lappend ends {*}[find_timing_paths -through $pin -group_path_count 1 -endpoint_path_count 1]
   }
   return $ends
 }

@@ -1,0 +1,44 @@
+# Leakage ECO: extraction of a routed DEF for the top's swap and checks, run
+# in OpenROAD. The router's own extraction of the top read up to 27 ps of
+# setup slack more than the sign-off's on one path, which let the first ECO
+# of the top end at +4 ps in its sign-off. This one reads the DEF with the
+# kit's LEFs and gives each cut layer the resistance of the platform's via
+# model (setRC.tcl, in kohm), which the technology LEF leaves out.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "extract: ERROR $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [split [string trim [setting EXTRACT_LEFS]]] {
+  read_lef $lef
+}
+read_def [setting EXTRACT_DEF]
+
+set stream [open $platform/setRC.tcl]
+set cuts 0
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+    incr cuts
+  }
+}
+close $stream
+if {$cuts == 0} {
+  puts "extract: ERROR no via resistance found in $platform/setRC.tcl"
+  exit 1
+}
+puts "extract: $cuts cut layers given the platform's via resistance"
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [setting EXTRACT_SPEF]
+puts "extract: wrote [setting EXTRACT_SPEF]"
