@@ -39,3 +39,17 @@ bkr_top,setup_slack_ns,0.024488
 bkr_top,synth_cells,26087
 bkr_top,timed_endpoints,36842
 bkr_top,wire_length_um,787794
+bkr_top_leak,bench_cycles_per_kpixel,1663
+bkr_top_leak,cell_area_um2,5760.35
+bkr_top_leak,core_area_um2,22447.1
+bkr_top_leak,die_area_um2,178800
+bkr_top_leak,excepted_endpoints,352
+bkr_top_leak,exceptions,8
+bkr_top_leak,hold_slack_ns,0.005245
+bkr_top_leak,max_delays_ns,15.941
+bkr_top_leak,period_ns,0.941
+bkr_top_leak,power_mw,125.905
+bkr_top_leak,setup_slack_ns,0.020128
+bkr_top_leak,synth_cells,26087
+bkr_top_leak,timed_endpoints,36842
+bkr_top_leak,wire_length_um,787794
