@@ -16,7 +16,8 @@ Views
 -----
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``
-from the routed databases that were signed off. It runs after ``make
+from the routed databases of the leakage ECO that were signed off (release
+1.1). It runs after ``make
 signoff``, builds nothing of the layout flow again, and refuses a level
 whose sign-off run did not pass on the same GDS. ``make check-handoff``
 reads every Liberty file, and every SDC with its netlist and extraction,
@@ -29,8 +30,10 @@ File                            Level    Contents
 ``bkr_tile.gds``                tile     layout of the tile
 ``bkr_top.lef``                 top      abstract: pins, and every used layer blocked
 ``bkr_tile.lef``                tile     abstract of the tile
-``bkr_top_SS.lib`` (TT, FF)     top      timing model of the whole block, func mode
-``bkr_tile_SS.lib`` (TT, FF)    tile     timing model of the tile, func mode
+``bkr_top_SS.lib`` (TT, FF)     top      timing model of the whole block, func mode,
+                                         with its leakage at the corner
+``bkr_tile_SS.lib`` (TT, FF)    tile     timing model of the tile, func mode, with
+                                         its leakage at the corner
 ``bkr_top.v``                   top      routed netlist with scan, tiles as instances
 ``bkr_tile.v``                  tile     routed netlist with scan
 ``bkr_top_SS.spef`` (TT, FF)    top      sign-off extraction of the top, tiles as pins
@@ -247,6 +250,38 @@ The top's measured drop holds for this feed only, because M9 is thin and a
 sparser feed spreads the current along the straps. Power and drop are taken
 at TT on the bench's workload at the 941 ps clock.
 
+Power and leakage
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0's layout with its leakage recovered: cells
+moved in place to a higher threshold flavour of the same function and size,
+with no cell added, moved or removed and no net rerouted, so pins, outline,
+abstract and wiring are those of release 1.0. Power on the bench's workload
+at TT, from the sign-off (Figures):
+
+=================================  ===========  ===========
+Figure, TT, workload               Release 1.0  Release 1.1
+=================================  ===========  ===========
+Whole block, power                 129.8 mW     125.9 mW
+One tile, power                    7.51 mW      7.29 mW
+Top's own cells, leakage           0.149 mW     0.0389 mW
+One tile, leakage                  0.0746 mW    0.0367 mW
+=================================  ===========  ===========
+
+Leakage at each corner, summed over the routed netlist with the default
+switching activity, which reads a little less than the workload does. The
+hand-off Liberty views carry these sums as ``cell_leakage_power``, the
+top's with its sixteen tiles, so that your power tool sees the block's
+leakage at every corner. Power on a workload is measured at TT only.
+
+=================================  ==========  ==========  ==========
+Leakage of release 1.1             SS          TT          FF
+=================================  ==========  ==========  ==========
+Whole block (``bkr_top_*.lib``)    4.61 mW     0.541 mW    0.322 mW
+One tile (``bkr_tile_*.lib``)      0.271 mW    0.0320 mW   0.0191 mW
+Whole block, release 1.0           9.42 mW     1.165 mW    0.684 mW
+=================================  ==========  ==========  ==========
+
 Scan
 ----
 
@@ -284,8 +319,14 @@ What was not checked
 - Flat timing across the levels was run in both modes at SS and FF and met
   (Figures). It is not part of the sign-off command, which times the tiles
   by their model.
-- The top's release run, under the release bars, has not been made on this
-  rebuild. The tile's passed them.
+- The tile's ECO passed the release bars (run 41, on the same tile layout);
+  the top's ECO has not yet been run under them.
+- Power on the workload was measured at TT only, the sign-off's power
+  corner. Leakage is given at every corner, with the default switching
+  activity.
+- The tile's hand-off Liberty views were written from the router's
+  extraction of the tile, which read less setup slack than the sign-off's;
+  the top's extraction in the hand-off is the sign-off's.
 - The timing models were not compared with the flat timing of the routed
   block, and they cover func mode only. Time scan shift with the netlist,
   SPEF and ``bkr_top.shift.sdc``. The models leave out the bounds between
@@ -305,10 +346,10 @@ What was not checked
 Figures
 -------
 
-The figures come from the clean rebuild of commit fc3ceb5, signed off by
-``make signoff`` on commit a12a548 (runs 33 to 35 of the run table, run
-record *Rebuild of the release*), and from ``make handoff`` on its
-databases.
+The figures are those of release 1.1. They come from the clean rebuild by
+``make signoff`` on commit 67ecb84 (runs 42 and 43 of the run table, run
+record *Leakage ECO of release 1.1*), and from ``make handoff`` and ``make
+check-handoff`` on its databases at commit 55ce461.
 
 .. list-table::
    :header-rows: 1
@@ -329,53 +370,59 @@ databases.
      - 116 / 81
      - ``bkr_top.lef``
    * - core_clk insertion from an ideal edge at the pin, SS / TT / FF
-     - 436.8 / 334.6 / 277.3 ps
+     - 436.7 / 334.5 / 277.2 ps
      - ``make handoff``, model sessions
    * - core_clk mean arrival with a BUFx2 driving the pin, SS / TT / FF
-     - 448.0 / 342.4 / 283.0 ps
-     - top's sign-off, run 35
+     - 447.8 / 342.3 / 282.9 ps
+     - top's sign-off, run 43
    * - ring_clk insertion from an ideal edge at the pin, SS / TT / FF
-     - 159.1 / 123.8 / 103.6 ps
+     - 159.0 / 123.8 / 103.6 ps
      - ``make handoff``, model sessions
    * - ring_clk mean arrival with a BUFx2 driving the pin, SS / TT / FF
-     - 170.2 / 131.3 / 108.9 ps
-     - top's sign-off, run 35
+     - 170.1 / 131.2 / 108.8 ps
+     - top's sign-off, run 43
    * - Reference register of core_clk
      - ``u_front_end.g_lane[1].stage2_low[4]$_DFF_P_/CLK``
      - ``bkr_top.func.sdc``
    * - Reference register of ring_clk
-     - ``u_ring_node.pending_aperture[2]$_DFFE_PP_/CLK``
+     - ``u_ring_node.staging_weight[16]$_DFFE_PP_/CLK``
      - ``bkr_top.func.sdc``
    * - Clock skew over the top's own registers
      - 24 ps
-     - top's sign-off, run 35
+     - top's sign-off, run 43
    * - Port registers from the mean arrival
      - at most 13 ps
-     - top's sign-off, run 35
+     - top's sign-off, run 43
    * - Setup, func, SS: top / tile
-     - +24.5 / +38.3 ps
-     - runs 35 and 34
+     - +20.1 / +27.4 ps (release 1.0: +24.5 / +38.3 ps)
+     - runs 43 and 42
    * - Hold, func, FF: top / tile
-     - +5.5 / +9.3 ps
-     - runs 35 and 34
+     - +5.2 / +9.2 ps (release 1.0: +5.5 / +9.3 ps)
+     - runs 43 and 42
    * - Flat setup and hold across the levels, func
-     - +31.1 ps at SS, +6.9 ps at FF
-     - ``make flat-timing`` on the same rebuild
+     - +20.0 ps at SS, +5.3 ps at FF
+     - ``make flat-timing`` in the same run
    * - Clock to ``pix_valid`` in the top's model, SS / FF
-     - 596.1 / 356.4 ps
+     - 595.8 / 356.2 ps
      - ``make check-handoff``
    * - Power at TT on the workload, whole block
-     - 129.8 mW, of which 120.1 mW in the tiles
-     - top's sign-off, run 35
+     - 125.9 mW, of which 116.6 mW in the tiles (release 1.0: 129.8 mW)
+     - top's sign-off, run 43
    * - Power at TT on the workload, one tile
-     - 7.51 mW
-     - tile's sign-off, run 34
+     - 7.29 mW (release 1.0: 7.51 mW)
+     - tile's sign-off, run 42
+   * - Leakage at TT on the workload: top's own cells / one tile
+     - 0.0389 / 0.0367 mW (release 1.0: 0.149 / 0.0746 mW)
+     - runs 43 and 42
+   * - Leakage of the whole block, default activity, SS / TT / FF
+     - 4.61 / 0.541 / 0.322 mW
+     - ``bkr_top_*.lib``, ``make check-handoff``
    * - Static drop in the top, limit 2.0%
-     - 0.70%, 4.89 mV
-     - top's sign-off, run 35
+     - 0.69%, 4.84 mV
+     - top's sign-off, run 43
    * - Static drop in a tile, limit 1.0%
-     - 0.26%, 1.79 mV
-     - tile's sign-off, run 34
+     - 0.25%, 1.78 mV
+     - tile's sign-off, run 42
    * - Flops a chain: tiles / top's core chains / ring chain
      - 678 / 700 or 701 / 341
      - routed netlists
@@ -384,4 +431,4 @@ databases.
      - ``make check-handoff``
    * - DRC windows checked: top / tile
      - 360 of 1,800 / 36 of 91
-     - runs 35 and 34
+     - runs 43 and 42

@@ -679,11 +679,57 @@ Wire delay on M6                           70 ps per 100 um                    e
 Update loop, cells only                    495 ps                              estimate
 Wire left on the ``tap_ready`` path        144 ps                              estimate
 Routed tile                                4,606 um2 of cells and taps, 58.2%  ``make check-floorplan-tile-final``, run record *Rebuild of the release*
-Tile setup and hold, signed off            +38.3 ps at SS, +9.3 ps at FF       same record
-Tile static IR drop and power              0.26% at 7.51 mW                    same record
-Routed top's own logic                     37,589 cells, 5,760 um2             same record
-Flat setup and hold across the levels      +31.1 ps at SS, +6.9 ps at FF       ``make flat-timing``, same record
+Tile setup and hold, signed off            +27.4 ps at SS, +9.2 ps at FF       run 42, run record *Leakage ECO of release 1.1*
+                                           (release 1.0: +38.3, +9.3 ps)
+Tile static IR drop and power              0.25% at 7.29 mW                    same record
+                                           (release 1.0: 0.26% at 7.51 mW)
+Routed top's own logic                     37,589 cells, 5,760 um2             run record *Rebuild of the release*;
+                                                                               the ECO adds, moves and removes none
+Top setup and hold, signed off             +20.1 ps at SS, +5.2 ps at FF       run 43, run record *Leakage ECO of release 1.1*
+                                           (release 1.0: +24.5, +5.5 ps)
+Flat setup and hold across the levels      +20.0 ps at SS, +5.3 ps at FF       ``make flat-timing``, same record
+                                           (release 1.0: +31.1, +6.9 ps)
+SLVT share, routed                         tile 3.9%, top 1.2%                 ``make leak-measure``, same record
+                                           (release 1.0: 8.1%, 15.5%)
 =========================================  ==================================  =============================================
+
+Leakage and power of release 1.1
+--------------------------------
+
+Release 1.1 is release 1.0's routed layouts after the leakage ECO
+(``make leak-tile``, ``make leak-top``), which moves cells in place from
+SLVT to LVT and from LVT to RVT where setup at SS keeps at least 20 ps in
+the swap's own session, and keeps a guard band of +15 ps of setup at SS and
++5 ps of hold at FF at both levels and in flat timing. The clock tree and
+its gates keep their cells. At the top, registers with less than 15 ps of
+hold slack at FF keep theirs too, the ports keep their slack, and paths
+through the tiles' pins keep 30 ps, since flat timing reads them worse than
+the tile's view does.
+
+Power and leakage at TT on the bench's workload, from the sign-off's power
+check (runs 34 and 35 for release 1.0, 42 and 43 for release 1.1):
+
+=======================  ===============  ===============  ==========================
+Level                    Release 1.0      Release 1.1      Goal of release 1.1
+=======================  ===============  ===============  ==========================
+Tile, power              7.507 mW         7.286 mW         no more than release 1.0
+Tile, leakage            0.0746 mW        0.0367 mW        at most half of release 1.0
+Whole block, power       129.83 mW        125.90 mW        no more than release 1.0
+Top's own cells,         0.1485 mW        0.0389 mW        at most half of release 1.0
+leakage
+=======================  ===============  ===============  ==========================
+
+Leakage at each corner with the timing tool's default activity (``make
+leak-measure``), in uW. The sign-off measures power at TT only, so power at
+SS and FF is not given.
+
+=======================  =========  =========  =========  =========  =========  =========
+Level                    TT, 1.0    TT, 1.1    SS, 1.0    SS, 1.1    FF, 1.0    FF, 1.1
+=======================  =========  =========  =========  =========  =========  =========
+Tile                     66.6       32.0       540.7      270.9      39.1       19.1
+Top's own cells          99.4       28.8       771.8      274.6      59.1       16.4
+Whole block              1,164.6    541.2      9,423.3    4,609.0    684.1      322.1
+=======================  =========  =========  =========  =========  =========  =========
 
 RTL freeze
 ----------

@@ -44,6 +44,13 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 34     a12a548    bkr_tile  release       38.3    0       9.3       1      0        4,565 (layout of the rebuild of fc3ceb5)
 35     a12a548    bkr_top   sign-off      24.5    0       5.5       20     0        5,760 (layout of the rebuild of fc3ceb5)
 36     1f6a1dd    bkr_top   release       24.5    0       5.5       20     0        5,760 (layout of the rebuild of fc3ceb5)
+37     eabd818    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (leakage ECO, clean rebuild)
+38     eabd818    bkr_top   sign-off      4.0     0       7.7       20     0        5,760 (first leakage ECO, below the band)
+39     trial      bkr_top   sign-off      8.8     0       7.7       20     0        . (ports kept, slack only)
+40     trial      bkr_top   sign-off      20.1    0       5.2       20     0        . (OpenROAD extraction, slack only)
+41     3129ce9    bkr_tile  release       27.4    0       9.2       1      0        4,565 (layout of run 37)
+42     67ecb84    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (leakage ECO, clean rebuild)
+43     67ecb84    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (leakage ECO, clean rebuild)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -57,8 +64,17 @@ same figures. Run 22 is the tile of run 18 under the release bars (run
 record *First release check of the tile*). Runs 23 to 32 are trials of the
 top's spine on the tile of run 18, each from the same synthesized netlist
 (run record *Spine of the top*); rows marked sign-off ran only the slack and
-electrical checks. Run 33 on are the clean rebuild of the release (run
+electrical checks. Runs 33 to 36 are the clean rebuild of the release (run
 record *Rebuild of the release*); run 36 is its top under the release bars.
+Runs 37 on are the leakage ECO of release 1.1 (run record *Leakage ECO of
+release 1.1*), each level signed off with its ECO configuration; the ECO
+moves no cell, so overflow and area are those of the release's layouts.
+Runs 37 and 38 are a clean rebuild by ``make signoff`` on commit eabd818,
+whose top ended below the guard band of +15 ps; runs 39 and 40 ran only the
+sign-off's slack check on ECOs of the top on the same release layout, run
+40 being the ECO that commit 1ae1392 holds; run 41 is the tile of run 37
+under the release bars; runs 42 and 43 are the clean rebuild on commit
+67ecb84 that release 1.1 takes.
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
@@ -74,5 +90,6 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``top_route.rst`` (runs 10 and 11), ``top_signoff.rst`` (runs 12 and 14),
 ``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
 ``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
-``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (run 33 on).
+``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (runs 33 to
+36), ``leakage_eco.rst`` (run 37 on).
 The top's area is that of its own cells, the tiles aside.
