@@ -319,8 +319,8 @@ What was not checked
 - Flat timing across the levels was run in both modes at SS and FF and met
   (Figures). It is not part of the sign-off command, which times the tiles
   by their model.
-- The tile's ECO passed the release bars (run 41, on the same tile layout);
-  the top's ECO has not yet been run under them.
+- Both levels passed the release bars: the tile in run 41, on the same tile
+  layout from an earlier clean run, and the top in run 44.
 - Power on the workload was measured at TT only, the sign-off's power
   corner. Leakage is given at every corner, with the default switching
   activity.

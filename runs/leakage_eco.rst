@@ -376,7 +376,62 @@ The same proof on a copy of the netlist with one AND2 turned into an OR2
 ends ``Verdict: NOT-EQUIVALENT (exit 1)``. No such own proof was run on the
 top.
 
-TOP_REPORT
+The top's run (run 43), from the log of ``make signoff``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 207 s
+   PASS  frozen       22 of 22 items passed, 182 s
+   PASS  slack        42 of 42 items passed, 160 s
+   PASS  power        4 of 4 items passed, 535 s
+   PASS  drc          3 of 3 items passed, 3528 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bkr_top_leak: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its goals and figures, from ``build/signoff/bkr_top_leak/report.json``:
+
+.. code-block:: text
+
+   bench_cycles_per_kpixel  1663 (at most 2000)
+   die_area_um2             1.788e+05 (at most 1.8e+05)
+   cells_added              0 (at most 0)
+   cells_removed            0 (at most 0)
+   cells_moved              0 (at most 0)
+   nets_rerouted            0 (at most 0)
+   leakage_power_mw         0.038939 (at most 0.074264)
+   power_mw                 125.9 (at most 129.83)
+   setup_slack_ns 0.020128, hold_slack_ns 0.005245, macro_power_mw 116.57, ir_drop_pct 0.691
+
+The top's power takes each tile at the 7.286 mW of the tile's own run. The
+``rtl`` check leaves 384 of the top's 25,685 compare points to random
+cycles.
+
+Release bars
+------------
+
+After ``make signoff`` and ``make handoff``, the top's ECO configuration ran
+under the release bars on the same layout, in the same checkout at commit
+55ce461, which added only the recorded rows (run 44):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3820 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bkr_top_leak: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's ECO passed them in run 41, on the tile layout of the first clean
+run, which is byte for byte the one of run 42 (DEF and netlist). It was not
+run again on run 42's own files.
+
+``make handoff`` wrote 22 views and the manifest, which names the stage
+``leakage ECO of release 1.1`` and commit 55ce461 with no local change, and
+``make check-handoff`` passed 13 of 13 items, among them the leakage of each
+view: the tile 0.2710, 0.0320 and 0.0191 mW at SS, TT and FF, the whole
+block 4.6101, 0.5413 and 0.3222 mW.
 
 First clean run
 ---------------

@@ -51,6 +51,7 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 41     3129ce9    bkr_tile  release       27.4    0       9.2       1      0        4,565 (layout of run 37)
 42     67ecb84    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (leakage ECO, clean rebuild)
 43     67ecb84    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (leakage ECO, clean rebuild)
+44     55ce461    bkr_top   release       20.1    0       5.2       20     0        5,760 (layout of run 43)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -74,7 +75,7 @@ whose top ended below the guard band of +15 ps; runs 39 and 40 ran only the
 sign-off's slack check on ECOs of the top on the same release layout, run
 40 being the ECO that commit 1ae1392 holds; run 41 is the tile of run 37
 under the release bars; runs 42 and 43 are the clean rebuild on commit
-67ecb84 that release 1.1 takes.
+67ecb84 that release 1.1 takes, and run 44 its top under the release bars.
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
