@@ -39,12 +39,15 @@ define run_layout_script
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) 2>&1 | tee $(2)
 endef
 
-# Prove a placed netlist against the RTL with scan held off: top, folder,
-# netlist without scan outputs, synthesis stages, clocks
-define check_equivalence
+# Write the reference and the job of a proof of a placed netlist against the
+# RTL with scan held off: top, folder, netlist without scan outputs,
+# synthesis stages, clocks, black boxes, wall budget in s, threads. With
+# more than one clock the job turns the control rule off, as eqcheck needs,
+# so glitches on clocks and resets and clock crossings go unchecked.
+define equivalence_job
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES) 2>&1 | tee $(2)/ref.log
 	cp $(3) $(2)/in/net.v
 	cp -r $(4) $(2)/in/stages
@@ -58,12 +61,28 @@ define check_equivalence
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call yaml_list,$(5))]"; \
+	  $(if $(word 2,$(5)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(or $(8),$(THREADS))"; \
+	  echo "budget_wall_s: $(or $(7),3600)"; \
 	  echo "report_json: 'report.json'" ) > $(2)/job.yaml
+endef
+
+# Prove a placed netlist against the RTL: arguments as above. Only exit 0 of
+# the tool passes, since a real fault can also end without an answer.
+define check_equivalence
+	$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
 	cd $$(realpath $(2)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
+# Prove a netlist with a planted fault, which passes only when the tool
+# finds a difference (exit 1): arguments as above
+define check_difference
+	$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+	cd $$(realpath $(2)) && { status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  grep -E 'Verdict|differen' eqcheck.log | tail -n 20; echo "fault run: exit $$status, a difference must give 1"; \
+	  test $$status -eq 1; }
 endef
 
 # Quote words as a YAML list
