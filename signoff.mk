@@ -51,8 +51,8 @@ signoff-run-top: signoff-build-top signoff-run-tile
 
 # The project's own checks on the ECO's layouts: floorplans, scan shift
 # through every chain and the four-state reset on the routed netlists, flat
-# timing on the routed netlists and their extraction, and the tile's ECO
-# netlist proved against the RTL
+# timing on the routed netlists and their extraction, and the ECO netlists
+# of the tile and the top proved against the RTL
 LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_TOP_NETLIST=build/bkr_top/bkr_top.leak.v \
   RESET_TOP_NETLIST=build/bkr_top/bkr_top.leak.v RESET_NETLIST_RTL="rtl/bkr_pkg.sv build/bkr_tile/leak_views/bkr_tile.v" \
   FLAT_TOP_NETLIST=build/bkr_top/bkr_top.leak.v FLAT_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v \
@@ -62,7 +62,8 @@ LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_T
 signoff-checks: signoff-build-top
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(MAKE) --no-print-directory -j1 -k $(LEAK_CHECK_VARS) check-floorplan-tile check-floorplan-tile-leak \
-	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing equiv-tile-leak || status=$$?; \
+	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing equiv-tile-leak \
+	  equiv-top-leak || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
 
 # Floorplan targets of the routed tile, of release 1.0 and of the ECO, and of

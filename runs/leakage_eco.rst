@@ -366,15 +366,10 @@ the RTL. The latter is not a full proof: at the tile it leaves 31 of 14,383
 compare points to 20,000 random cycles, as in release 1.0. For the tile, the
 own check ``make equiv-tile-leak`` (commit afc86da, on this run's ECO
 netlist) proves the ECO's netlist against the RTL directly, with scan held
-off, and ends:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
-
-The same proof on a copy of the netlist with one AND2 turned into an OR2
-ends ``Verdict: NOT-EQUIVALENT (exit 1)``. No such own proof was run on the
-top.
+off. It found no difference on all 283 compare points. The same proof on a
+copy of the netlist with one AND2 turned into an OR2 found a difference, as
+it must. The tool's own lines are kept in ``tools/logs/``. Release 1.1 ran
+no such proof on the top. Release 1.2 adds it, see the last section.
 
 The top's run (run 43), from the log of ``make signoff``:
 
@@ -533,3 +528,23 @@ Weaknesses and open points
   to random cycles.
 - Power on the workload is measured at TT only, the sign-off's power corner.
   Power at SS and FF is not measured.
+
+Equivalence of the top's ECO netlist (release 1.2)
+--------------------------------------------------
+
+``make equiv-top-leak`` proves the top's ECO netlist against the RTL with
+scan held off and the sixteen tiles as black boxes, compared at their pins.
+It found no difference on any of its 3,821 compare points (96 top outputs,
+3,536 tile pins and 189 register inputs) in under ten seconds on six
+threads, on the build of commit 67ecb84. ``make equiv-top-leak-fault`` runs
+the same proof on a copy of the netlist in which one AND2 that feeds a
+credit register of the broadcast is an OR2, and the proof found the
+difference at the first tile's broadcast valid pin, as it must. The proof
+runs in ``make signoff`` after the tile's.
+
+What it leaves out: the inside of the tiles, which ``equiv-tile-leak``
+proves on its own (the proof does not tie the tile placed at the top to the
+tile proved), scan mode and the scan outputs, and, since the top has two
+clocks, glitches on clocks and resets and the crossings between the clocks,
+which the sign-off's ``crossings`` check covers.
+

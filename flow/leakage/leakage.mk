@@ -179,3 +179,37 @@ $(LEAK_TILE_CHECK_NETLIST): $(LEAK_TILE)/6_final.odb flow/common/write_views.tcl
 	mkdir -p $(LEAK_DIR)
 	VIEW_DB=$(LEAK_TILE)/6_final.odb VIEW_DEF=$(LEAK_DIR)/bkr_tile_check.def VIEW_NETLIST=$(LEAK_DIR)/bkr_tile_check.v \
 	  VIEW_CHECK_NETLIST=$@ $(call run_layout_script,flow/common/write_views.tcl,$(LEAK_DIR)/bkr_tile_check_netlist.log)
+
+# The top's ECO netlist proved against the RTL in the same way, with the
+# tiles as black boxes compared at their pins. The top has two clocks.
+LEAK_TOP_CHECK_NETLIST := build/bkr_top/bkr_top.leak.noscan.v
+LEAK_TOP_EQUIV_CLOCKS := core_clk ring_clk
+# The proof of release 1.1 took about 10 s and a run with a planted fault
+# under a minute, so the budget leaves a wide margin. A run that hits it fails.
+LEAK_TOP_EQUIV_WALL_S ?= 900
+LEAK_TOP_EQUIV_THREADS ?= 6
+
+.PHONY: equiv-top-leak
+equiv-top-leak: $(LEAK_TOP_CHECK_NETLIST)
+	$(call check_equivalence,bkr_top,build/bkr_top/equivalence_leak,$(LEAK_TOP_CHECK_NETLIST),$(TOP_SYNTH)/stages, \
+	  $(LEAK_TOP_EQUIV_CLOCKS),bkr_tile,$(LEAK_TOP_EQUIV_WALL_S),$(LEAK_TOP_EQUIV_THREADS))
+
+$(LEAK_TOP_CHECK_NETLIST): $(LEAK_TOP)/6_final.odb flow/common/write_views.tcl
+	mkdir -p $(LEAK_DIR)
+	VIEW_DB=$(LEAK_TOP)/6_final.odb VIEW_DEF=$(LEAK_DIR)/bkr_top_check.def VIEW_NETLIST=$(LEAK_DIR)/bkr_top_check.v \
+	  VIEW_CHECK_NETLIST=$@ $(call run_layout_script,flow/common/write_views.tcl,$(LEAK_DIR)/bkr_top_check_netlist.log)
+
+# The same proof on a copy of the check netlist with one gate changed, which
+# must find a difference. The gate drives the D pin of a credit register of
+# the broadcast (credit_spine[1]), so scan plays no part.
+LEAK_TOP_FAULT_NETLIST := $(LEAK_DIR)/bkr_top_check_fault.v
+LEAK_TOP_FAULT_GATE := u_broadcast._1583_
+
+.PHONY: equiv-top-leak-fault
+equiv-top-leak-fault: $(LEAK_TOP_CHECK_NETLIST)
+	@echo "fault: $(LEAK_TOP_FAULT_GATE) from AND2x2 to OR2x2 in $(LEAK_TOP_FAULT_NETLIST)"
+	sed 's/^ AND2x2_ASAP7_75t_R \\$(LEAK_TOP_FAULT_GATE) / OR2x2_ASAP7_75t_R \\$(LEAK_TOP_FAULT_GATE) /' \
+	  $(LEAK_TOP_CHECK_NETLIST) > $(LEAK_TOP_FAULT_NETLIST)
+	test $$(diff $(LEAK_TOP_CHECK_NETLIST) $(LEAK_TOP_FAULT_NETLIST) | grep -c '^>') -eq 1
+	$(call check_difference,bkr_top,build/bkr_top/equivalence_leak_fault,$(LEAK_TOP_FAULT_NETLIST),$(TOP_SYNTH)/stages, \
+	  $(LEAK_TOP_EQUIV_CLOCKS),bkr_tile,$(LEAK_TOP_EQUIV_WALL_S),$(LEAK_TOP_EQUIV_THREADS))
