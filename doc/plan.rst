@@ -706,6 +706,25 @@ hold slack at FF keep theirs too, the ports keep their slack, and paths
 through the tiles' pins keep 30 ps, since flat timing reads them worse than
 the tile's view does.
 
+The swap (``flow/leakage/swap.tcl``) works in batches. Each batch takes the
+cells whose worst path at SS has at least a given slack, from 400 ps down to
+the 20 ps margin, and swaps them to the next flavour of the same function
+and size. A swap that brings a path end below the margin, or a pin over its
+slew or capacitance limit, is undone and not tried again. Only the masters
+change, so nothing is added or moved and the wires stay as routed. The tile
+goes first, and the top is then timed and swapped on the tile's new views.
+Before the top's swap, every top register whose data inputs have less than
+15 ps of hold slack at FF on the release layout is listed and kept
+(``hold_keep.tcl``), because the swap times setup only. The top's swap and
+checks time on an OpenROAD extraction of the routed DEF (``extract.tcl``),
+which gives each cut layer the via resistance of the platform's RC settings
+that the technology LEF leaves out. Its parasitics equal the sign-off's,
+where the router's own extraction read up to 27 ps more setup slack on one
+path (run record *Leakage ECO of release 1.1*). Each check
+(``check.tcl``) times one mode at one corner in a session of its own. The
+tile's views are written by the release's view script after the corner's
+RVT cells are read (``write_views.tcl``).
+
 Power and leakage at TT on the bench's workload, from the sign-off's power
 check (runs 34 and 35 for release 1.0, 42 and 43 for release 1.1):
 

@@ -1,6 +1,4 @@
-# Leakage ECO: time a database at one corner in one mode, in a session of its
-# own, and fail below the bars: setup at the slow corner, hold at the fast
-# one, and no more pins over a slew or capacitance limit than the release has
+# Leakage ECO: timing check of one corner and mode
 
 source [file dirname [info script]]/leakage.tcl
 set corner [setting LEAK_CORNER SS]

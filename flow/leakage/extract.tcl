@@ -1,9 +1,4 @@
-# Leakage ECO: extraction of a routed DEF for the top's swap and checks, run
-# in OpenROAD. The router's own extraction of the top read up to 27 ps of
-# setup slack more than the sign-off's on one path, which let the first ECO
-# of the top end at +4 ps in its sign-off. This one reads the DEF with the
-# kit's LEFs and gives each cut layer the resistance of the platform's via
-# model (setRC.tcl, in kohm), which the technology LEF leaves out.
+# Leakage ECO: extraction of a routed DEF
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,6 +1,4 @@
-# Leakage ECO: DEF, netlist and, where asked, extracted parasitics of the
-# swapped database. Only masters changed, so the wires are those of the
-# release; the extraction shows it again.
+# Leakage ECO: views of the swapped database
 
 source [file dirname [info script]]/leakage.tcl
 set db [need_file LEAK_DB]

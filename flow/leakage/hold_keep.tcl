@@ -1,8 +1,4 @@
-# Leakage ECO: registers to keep as they are for hold. The swap times setup
-# at SS only, and a register moved to a higher threshold may ask for more
-# hold time. Every register whose data inputs have less than LEAK_HOLD_KEEP
-# ps of hold slack at FF on the release layout is written to LEAK_KEEP_OUT,
-# which the swap then leaves alone.
+# Leakage ECO: registers kept for hold
 
 source [file dirname [info script]]/leakage.tcl
 read_corner FF

@@ -1,9 +1,4 @@
-# Leakage ECO of release 1.1 on the routed databases of release 1.0
-#
-# Each level's cells move in place to a higher threshold flavour of the same
-# function and size where slack allows (flow/leakage/swap.tcl). Nothing is
-# added, moved or rerouted. The tile goes first; the top is then timed and
-# swapped on the tile's new views. Reports and logs go to build/leak.
+# Leakage ECO of release 1.1
 
 LEAK_DIR := build/leak
 LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.tcl measure.tcl)

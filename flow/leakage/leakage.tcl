@@ -1,4 +1,4 @@
-# Leakage ECO: procedures shared by the measure, swap and check scripts
+# Leakage ECO: shared procedures
 
 # Read a setting from the environment
 proc setting {name {default ""}} {

@@ -1,5 +1,4 @@
-# Leakage ECO: leakage by kind and flavour at one corner, and at the slow
-# corner the setup slack of each cell's worst path
+# Leakage ECO: leakage by kind and flavour
 
 source [file dirname [info script]]/leakage.tcl
 set corner [setting LEAK_CORNER TT]

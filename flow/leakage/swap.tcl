@@ -1,10 +1,4 @@
-# Leakage ECO: swap cells in place to a higher threshold flavour of the same
-# function and size, SLVT to LVT and then LVT to RVT, by slack at the slow
-# corner. Each batch takes the cells whose worst path has at least a given
-# slack; a swap that brings an end below the margin, or a pin over its slew
-# or capacitance limit, is undone and not tried again. The clock tree, its
-# gates and the hardened tiles keep their cells, and nothing moves: only the
-# masters change, so the wires stay as routed.
+# Leakage ECO: threshold swap in place
 
 source [file dirname [info script]]/leakage.tcl
 set started [clock seconds]

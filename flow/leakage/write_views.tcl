@@ -1,6 +1,4 @@
-# Leakage ECO: abstract, timing view, netlist and parasitics of the swapped
-# tile at one corner. The view script of the release reads the LVT and SLVT
-# cells; the RVT cells of the corner are read here first.
+# Leakage ECO: views of the swapped tile
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_$::env(VIEW_CORNER)_nldm_2*.lib*]] {
