@@ -23,6 +23,8 @@ module bkr_tb;
   localparam real RING_PHASE_NS  = 1.313;
   localparam real SLOW_PERIOD_NS = 10.0;
   localparam int  HOLD_CYCLES    = 200;
+  localparam int  PACE_CYCLES    = 14;
+  localparam int  PACE_LAG_MAX   = 4;
   localparam int  IDLE_LIMIT     = 20000;
   localparam int  RUN_LIMIT      = 400000;
 
@@ -81,6 +83,7 @@ module bkr_tb;
   logic [159:0] block_mem [MAX_BLOCKS * BEATS_PER_ROW * IN_ROWS];
   logic [59:0]  expect_mem [MAX_CONFIGS * EXPECT_STRIDE];
   logic [15:0]  config_mem [MAX_CONFIGS * CONFIG_WORDS];
+  logic [7:0]   bound_mem [MAX_BLOCKS * IN_ROWS];
   int           block_count = 0;
   int           config_count = 0;
 
@@ -187,6 +190,13 @@ module bkr_tb;
     if (lines != block_count * BLOCK_BEATS)
       fail($sformatf("%s has %0d beats, expected %0d for ROWS = %0d", path, lines, block_count * BLOCK_BEATS, ROWS));
     $readmemh(path, block_mem, 0, block_count * BLOCK_BEATS - 1);
+
+    // Read the lower bound of each input row
+    path = {directory, "/bounds.hex"};
+    lines = count_lines(path);
+    if (lines != block_count * IN_ROWS)
+      fail($sformatf("%s has %0d rows, expected %0d for ROWS = %0d", path, lines, block_count * IN_ROWS, ROWS));
+    $readmemh(path, bound_mem, 0, block_count * IN_ROWS - 1);
 
     // Read configurations and expected outputs
     for (int k = 0; k < config_count; k++) begin
@@ -500,6 +510,8 @@ module bkr_tb;
   bit           fetch_stalls = 1'b0;
   logic [31:0]  fetch_random = 32'h1;
   int           in_beats = 0;
+  int           row_start [$];
+  int           row_index [$];
   bit           ready_watch = 1'b0;
   realtime      first_ready_time = 0.0;
   realtime      core_release_time = 0.0;
@@ -542,6 +554,8 @@ module bkr_tb;
       flight_block.delete();
       flight_mask.delete();
       in_beats = 0;
+      row_start.delete();
+      row_index.delete();
 
       // Restart at a block boundary with the first beat offered
       if (fetch_block < 0 && plan_block.size() > 0) begin
@@ -567,6 +581,10 @@ module bkr_tb;
         if (fetch_beat == 0) begin
           flight_block.push_back(fetch_block);
           flight_mask.push_back(fetch_mask);
+        end
+        if (fetch_beat % BEATS_PER_ROW == 0) begin
+          row_start.push_back(core_cycle);
+          row_index.push_back(fetch_block * IN_ROWS + fetch_beat / BEATS_PER_ROW);
         end
         in_beats++;
         activity++;
@@ -822,8 +840,60 @@ module bkr_tb;
     $display("FIGURE cycles_per_kpixel %0d", figure);
     if (figure > 2000)
       fail($sformatf("%0d cycles per 1000 pixels at maximum blur, the limit is 2000", figure));
+    check_row_pace(first * IN_ROWS);
     finish_run();
   endtask
+
+  // A busy input row takes exactly its lower bound in every tile, so the start of a later row at
+  // the tap port follows the start of the row before it by that bound. The lag in rows is the
+  // top's, so every lag up to PACE_LAG_MAX is tried. Only rows that take PACE_CYCLES or more,
+  // after a row that does too, are judged, because a shorter row can wait for its beats and
+  // credits (about 12 cycles a row).
+  function automatic void check_row_pace(input int first);
+    int best_lag;
+    int best_misses;
+    int checked;
+    int misses;
+    int first_miss;
+    int bound;
+    int seen;
+    best_lag = 0;
+    best_misses = -1;
+    first_miss = -1;
+    checked = 0;
+    for (int lag = 1; lag <= PACE_LAG_MAX; lag++) begin
+      int lag_checked;
+      int lag_first_miss;
+      misses = 0;
+      lag_checked = 0;
+      lag_first_miss = -1;
+      for (int k = first; k + lag < row_start.size(); k++) begin
+        if (bound_mem[row_index[k]] >= PACE_CYCLES && bound_mem[row_index[k - 1]] >= PACE_CYCLES) begin
+          lag_checked++;
+          if (row_start[k + lag] - row_start[k + lag - 1] != int'(bound_mem[row_index[k]])) begin
+            misses++;
+            if (lag_first_miss < 0)
+              lag_first_miss = k;
+          end
+        end
+      end
+      if (best_misses < 0 || misses < best_misses) begin
+        best_misses = misses;
+        best_lag = lag;
+        checked = lag_checked;
+        first_miss = lag_first_miss;
+      end
+    end
+    if (checked < 10)
+      fail($sformatf("only %0d busy input rows to judge the scheduler's pace", checked));
+    if (best_misses > 0) begin
+      bound = bound_mem[row_index[first_miss]];
+      seen = row_start[first_miss + best_lag] - row_start[first_miss + best_lag - 1];
+      fail($sformatf("input row %0d of case block %0d took %0d cycles, its lower bound is %0d (%0d of %0d busy rows off their bound, lag %0d)",
+                     row_index[first_miss] % IN_ROWS, row_index[first_miss] / IN_ROWS, seen, bound, best_misses, checked, best_lag));
+    end
+    $display("scheduler pace: %0d busy input rows at their lower bound, %0d rows behind at the tap port", checked, best_lag);
+  endfunction
 
   task automatic test_images();
     int taken;
