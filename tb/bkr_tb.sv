@@ -23,7 +23,8 @@ module bkr_tb;
   localparam real RING_PHASE_NS  = 1.313;
   localparam real SLOW_PERIOD_NS = 10.0;
   localparam int  HOLD_CYCLES    = 200;
-  localparam int  PACE_CYCLES    = 14;
+  localparam int  RELOAD_MIN     = 8;
+  localparam int  RELOAD_MAX     = 20;
   localparam int  PACE_LAG_MAX   = 4;
   localparam int  IDLE_LIMIT     = 20000;
   localparam int  RUN_LIMIT      = 400000;
@@ -83,7 +84,7 @@ module bkr_tb;
   logic [159:0] block_mem [MAX_BLOCKS * BEATS_PER_ROW * IN_ROWS];
   logic [59:0]  expect_mem [MAX_CONFIGS * EXPECT_STRIDE];
   logic [15:0]  config_mem [MAX_CONFIGS * CONFIG_WORDS];
-  logic [7:0]   bound_mem [MAX_BLOCKS * IN_ROWS];
+  logic [8*COLUMNS-1:0] bound_mem [MAX_BLOCKS * IN_ROWS];
   int           block_count = 0;
   int           config_count = 0;
 
@@ -844,55 +845,73 @@ module bkr_tb;
     finish_run();
   endtask
 
-  // A busy input row takes exactly its lower bound in every tile, so the start of a later row at
-  // the tap port follows the start of the row before it by that bound. The lag in rows is the
-  // top's, so every lag up to PACE_LAG_MAX is tried. Only rows that take PACE_CYCLES or more,
-  // after a row that does too, are judged, because a shorter row can wait for its beats and
-  // credits (about 12 cycles a row).
+  // Each input row takes exactly its lower bound in every tile, and a row reaches the slice
+  // buffers seven beats after the row before it at the earliest, and a fixed reload loop after
+  // every tile freed the row two before it. Predict the start of each row from the bounds for each
+  // loop length, and find the loop and the lag in rows at the tap port that fit the run. A cycle
+  // that the policy does not allow, in any row of any tile, leaves no fit.
   function automatic void check_row_pace(input int first);
-    int best_lag;
-    int best_misses;
-    int checked;
-    int misses;
-    int first_miss;
+    int rows;
+    int ready [$];
+    int free [$];
+    int finish [COLUMNS];
+    int start;
     int bound;
-    int seen;
-    best_lag = 0;
+    int misses;
+    int best_misses;
+    int best_reload;
+    int best_lag;
+    int best_first_miss;
+    int first_miss;
+    rows = row_start.size();
     best_misses = -1;
-    first_miss = -1;
-    checked = 0;
-    for (int lag = 1; lag <= PACE_LAG_MAX; lag++) begin
-      int lag_checked;
-      int lag_first_miss;
-      misses = 0;
-      lag_checked = 0;
-      lag_first_miss = -1;
-      for (int k = first; k + lag < row_start.size(); k++) begin
-        if (bound_mem[row_index[k]] >= PACE_CYCLES && bound_mem[row_index[k - 1]] >= PACE_CYCLES) begin
-          lag_checked++;
-          if (row_start[k + lag] - row_start[k + lag - 1] != int'(bound_mem[row_index[k]])) begin
-            misses++;
-            if (lag_first_miss < 0)
-              lag_first_miss = k;
-          end
+    best_reload = 0;
+    best_lag = 0;
+    best_first_miss = -1;
+    if (rows - first < 2 * IN_ROWS)
+      fail($sformatf("only %0d input rows to judge the scheduler's pace", rows - first));
+    for (int reload = RELOAD_MIN; reload <= RELOAD_MAX; reload++) begin
+      ready.delete();
+      free.delete();
+      for (int t = 0; t < COLUMNS; t++)
+        finish[t] = -1;
+      for (int k = 0; k < rows; k++) begin
+        ready.push_back(k == 0 ? 0 : ready[k - 1] + BEATS_PER_ROW);
+        if (k >= 2 && free[k - 2] + reload > ready[k])
+          ready[k] = free[k - 2] + reload;
+        free.push_back(ready[k]);
+        for (int t = 0; t < COLUMNS; t++) begin
+          start = finish[t] > ready[k] ? finish[t] : ready[k];
+          bound = int'(bound_mem[row_index[k]][8 * t +: 8]);
+          finish[t] = start + bound;
+          if (finish[t] > free[k])
+            free[k] = finish[t];
         end
       end
-      if (best_misses < 0 || misses < best_misses) begin
-        best_misses = misses;
-        best_lag = lag;
-        checked = lag_checked;
-        first_miss = lag_first_miss;
+      for (int lag = 0; lag <= PACE_LAG_MAX; lag++) begin
+        misses = 0;
+        first_miss = -1;
+        for (int k = first; k + lag < rows; k++) begin
+          if (row_start[k + lag] - row_start[k + lag - 1] != ready[k] - ready[k - 1]) begin
+            misses++;
+            if (first_miss < 0)
+              first_miss = k;
+          end
+        end
+        if (best_misses < 0 || misses < best_misses) begin
+          best_misses = misses;
+          best_reload = reload;
+          best_lag = lag;
+          best_first_miss = first_miss;
+        end
       end
     end
-    if (checked < 10)
-      fail($sformatf("only %0d busy input rows to judge the scheduler's pace", checked));
-    if (best_misses > 0) begin
-      bound = bound_mem[row_index[first_miss]];
-      seen = row_start[first_miss + best_lag] - row_start[first_miss + best_lag - 1];
-      fail($sformatf("input row %0d of case block %0d took %0d cycles, its lower bound is %0d (%0d of %0d busy rows off their bound, lag %0d)",
-                     row_index[first_miss] % IN_ROWS, row_index[first_miss] / IN_ROWS, seen, bound, best_misses, checked, best_lag));
-    end
-    $display("scheduler pace: %0d busy input rows at their lower bound, %0d rows behind at the tap port", checked, best_lag);
+    if (best_misses > 0)
+      fail($sformatf("input row %0d of case block %0d is off the scheduler's pace: %0d of %0d rows miss the best fit (reload loop %0d cycles, lag %0d rows at the tap port)",
+                     row_index[best_first_miss] % IN_ROWS, row_index[best_first_miss] / IN_ROWS, best_misses, rows - first - best_lag,
+                     best_reload, best_lag));
+    $display("scheduler pace: %0d input rows as predicted from their bounds (reload loop %0d cycles, lag %0d rows at the tap port)",
+             rows - first - best_lag, best_reload, best_lag);
   endfunction
 
   task automatic test_images();
@@ -1209,6 +1228,8 @@ module bkr_tb;
       "forwarding": begin
         load_case("forwarding");
         run_configs(1);
+        wait_blocks_done();
+        check_row_pace(IN_ROWS);
         finish_run();
       end
       default:      fail($sformatf("unknown test '%s'", test_name));

@@ -393,7 +393,7 @@ def row_bounds(block, config):
     taps = model.make_taps(block, config)
     bounds = []
     for y, tiles in enumerate(model.schedule_block(taps, ROWS)):
-        most = 0
+        word = 0
         for column, cycles in enumerate(tiles):
             pairs = model.row_pairs(taps[y], y, column, ROWS)
             total = sum(len(columns) for columns in pairs.values())
@@ -401,8 +401,8 @@ def row_bounds(block, config):
             bound = max(-(-total // model.PORTS), busiest)
             if len(cycles) != bound:
                 raise RuntimeError("row %d tile %d: the scheduler takes %d cycles, its lower bound is %d" % (y, column, len(cycles), bound))
-            most = max(most, bound)
-        bounds.append(most)
+            word |= bound << (8 * column)
+        bounds.append(word)
     return bounds
 
 
@@ -434,10 +434,10 @@ def write_case(directory, blocks, configs):
         name = "expect%d.hex" % index
         sizes[name] = write_lines(os.path.join(directory, name), ["%015x" % beat for beat in expected])
 
-    # Write the scheduler's cycles for each input row, the most of any tile
+    # Write the scheduler's cycles for each input row, a byte for each tile, tile 0 lowest
     bounds = []
     for block in blocks:
-        bounds += ["%02x" % cycles for cycles in row_bounds(block, configs[0])]
+        bounds += ["%032x" % word for word in row_bounds(block, configs[0])]
     sizes["bounds.hex"] = write_lines(os.path.join(directory, "bounds.hex"), bounds)
 
     lines, union = forwarding_report(blocks, configs[0])
