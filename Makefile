@@ -175,6 +175,7 @@ early-netlists: $(TILE_DEF) $(TOP_SYNTH)/bkr_top.v $(TILE_VIEWS)/bkr_tile.lef
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
 -include tests/forwarding/forwarding.mk
+-include tests/formal/formal.mk
 -include scripts/flat_timing.mk
 -include signoff.mk
 -include flow/handoff/handoff.mk
