@@ -51,8 +51,9 @@ signoff-run-top: signoff-build-top signoff-run-tile
 
 # The project's own checks on the ECO's layouts: floorplans, scan shift
 # through every chain and the four-state reset on the routed netlists, flat
-# timing on the routed netlists and their extraction, and the ECO netlists
-# of the tile and the top proved against the RTL
+# timing on the routed netlists and their extraction, the ECO netlists of
+# the tile and the top proved against the RTL, the ECO layouts compared with
+# release 1.1, and the formal proofs and the bench with their checkers
 LEAK_CHECK_VARS := SCAN_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v SCAN_TOP_NETLIST=build/bkr_top/bkr_top.leak.v \
   RESET_TOP_NETLIST=build/bkr_top/bkr_top.leak.v RESET_NETLIST_RTL="rtl/bkr_pkg.sv build/bkr_tile/leak_views/bkr_tile.v" \
   FLAT_TOP_NETLIST=build/bkr_top/bkr_top.leak.v FLAT_TILE_NETLIST=build/bkr_tile/leak_views/bkr_tile.v \
@@ -63,7 +64,7 @@ signoff-checks: signoff-build-top
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(MAKE) --no-print-directory -j1 -k $(LEAK_CHECK_VARS) check-floorplan-tile check-floorplan-tile-leak \
 	  check-floorplan-top check-floorplan-top-leak scan-sim-tile scan-sim-top reset-sim flat-timing equiv-tile-leak \
-	  equiv-top-leak || status=$$?; \
+	  equiv-top-leak compare-release prove bench-properties || status=$$?; \
 	  echo "own checks: exit $$status" | tee $(SIGNOFF_STATUS)/own_checks
 
 # Floorplan targets of the routed tile, of release 1.0 and of the ECO, and of
@@ -76,3 +77,9 @@ check-floorplan-tile-leak: $(LEAK_TILE_DEF)
 
 check-floorplan-top-leak: $(LEAK_TOP_DEF)
 	python3 scripts/check_floorplan.py --def $(LEAK_TOP_DEF) --config flow/top/config.mk
+
+# Routed DEF, GDS and netlists of both ECO layouts against release 1.1,
+# GDS without the dates that its writer stamps
+.PHONY: compare-release
+compare-release: $(LEAK_TILE_DEF) $(LEAK_TILE_GDS) $(LEAK_TOP_DEF) $(LEAK_TOP_GDS)
+	python3 scripts/compare_release.py --manifest runs/release_1_1.sha256
