@@ -107,11 +107,14 @@ def resets(generator):
     return blocks, configs
 
 
+# The last set has an aperture gain with low bits, which moves every radius step off a multiple
+# of 64, and a radius 0 weight small enough that the truncated products of a gain show.
 SATURATION_CONFIGS = [
     model.Config(512, 64, 1000, 1, (255, 80, 60, 20, 9, 250)),
     model.Config(512, 64, 1000, 3, (255, 52, 20, 9, 6, 48)),
     model.Config(512, 64, 1023, 0, (0, 52, 0, 9, 0, 4)),
     model.Config(512, 64, 1023, 0, model.DEFAULT_CONFIG.weights),
+    model.Config(512, 13, 512, 0, (1, 52, 20, 9, 6, 4)),
 ]
 ORANGE = (1023, 512, 128)
 LIMIT_TILE = 7
@@ -133,6 +136,45 @@ def limit_block(generator):
     block[own_row][centre - 2] = colour(generator, 1000) + (focus + 2,)
     block[own_row][centre + 1] = colour(generator, 1000) + (focus + 1,)
     return block
+
+
+# Smallest disparity offset from the focus that gives a radius
+def radius_offset(config, radius):
+    return next(diff for diff in range(1024) if min(model.MAX_RADIUS, diff * config.aperture >> 6) == radius)
+
+
+# A bright in-focus pixel keeps its plain weight under gain code 0. Search the radii of one input
+# row for a slice whose bright own pair issues on the chosen port, and whose pixel a weight of
+# four times the plain one would change. The far entry of an in-focus destination holds its own
+# pair alone.
+BRIGHT_TILE = 13
+BRIGHT_PORT = 2
+
+
+def bright_own_pair_block(generator, config, tile, port):
+    quadruple = config.weights[0] * 4
+    for attempt in range(20000):
+        y = model.APRON + generator.randrange(ROWS)
+        row = y - model.APRON
+        block = fill(lambda block_row, column: colour(generator) + (config.focus,))
+        for x in range(model.SLICE):
+            if x != model.CENTRE:
+                offset = radius_offset(config, generator.randrange(model.MAX_RADIUS + 1))
+                block[y][tile + x] = block[y][tile + x][:3] + (config.focus + generator.choice((-1, 1)) * offset,)
+        taps = model.make_taps(block, config)
+        own = taps[y][tile + model.CENTRE]
+        if not own.bright:
+            continue
+        issues = model.schedule_row(model.row_pairs(taps[y], y, tile, ROWS))
+        if (port, row, model.CENTRE) not in [pair for issue in issues for pair in issue]:
+            continue
+        far, near = model.accumulate(taps, config, ROWS)[tile][row]
+        wrong = model.Entry(True, True, *model.tap_products(own, quadruple), quadruple)
+        if model.composite(far, near) == model.composite(wrong, near):
+            continue
+        print("saturation: tile %d issues the bright own pair of row %d on port %d" % (tile, row, port))
+        return block
+    raise RuntimeError("no bright own pair on port %d of tile %d" % (port, tile))
 
 
 def saturation(generator):
@@ -162,6 +204,9 @@ def saturation(generator):
 
     # End a blurred near object next to in-focus pixels
     blocks.append(near_object_block(generator, focus, 5, 5))
+
+    # Keep the plain weight of a bright in-focus pixel under gain code 0
+    blocks.append(bright_own_pair_block(generator, SATURATION_CONFIGS[-1], BRIGHT_TILE, BRIGHT_PORT))
     return blocks, SATURATION_CONFIGS
 
 
@@ -206,21 +251,24 @@ def entry_updates(taps, config, tile, row, layer):
     return updates
 
 
-def fold_entry(updates, row, lost=None, overwrite=None):
+def fold_entry(updates, row, lost=None, overwrite=None, dropped=None):
     entry = model.EMPTY
     before = entry
     for index, (y, x, tap, weight) in enumerate(updates):
         own_pair = x == model.CENTRE and y == row + model.APRON
         radius = 0 if index == overwrite else tap.radius
         operand = before if index == lost else entry
+        if dropped is not None and index == dropped[0]:
+            channel, bit = dropped[1:]
+            operand = operand._replace(**{channel: getattr(operand, channel) & ~(1 << bit)})
         before = entry
         entry = model.update_entry(operand, tap.near, own_pair, radius, model.tap_products(tap, weight), weight)
     return entry
 
 
-def entry_pixel(taps, config, tile, row, layer, lost=None, overwrite=None):
+def entry_pixel(taps, config, tile, row, layer, lost=None, overwrite=None, dropped=None):
     entries = model.accumulate(taps, config, ROWS)[tile][row]
-    entries[layer] = fold_entry(entry_updates(taps, config, tile, row, layer), row, lost, overwrite)
+    entries[layer] = fold_entry(entry_updates(taps, config, tile, row, layer), row, lost, overwrite, dropped)
     return model.composite(*entries)
 
 
@@ -264,7 +312,7 @@ def boundary_candidate(generator, tile, forward):
     return (offset, tile, row_radii, next_radii), shared[0]
 
 
-def boundary_block(generator, previous, tile, forward):
+def boundary_block(generator, previous, tile, forward, wide=False):
     for attempt in range(20000):
         candidate = boundary_candidate(generator, tile, forward)
         if candidate is None:
@@ -289,11 +337,33 @@ def boundary_block(generator, previous, tile, forward):
         lost = [index for index, update in enumerate(updates) if update[0] == transition[0] + ROWS + 1][:1]
         if not lost or updates[lost[0] - 1][0] != transition[0] + ROWS:
             continue
-        if entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.NEAR) == entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.NEAR, lost=lost[0]):
+        pixel = entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.NEAR)
+        if pixel == entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.NEAR, lost=lost[0]):
+            continue
+        if wide and not wide_forward(taps, tile, row, updates, lost[0], pixel):
             continue
         print("forwarding: tile %d forwards %d->%d on the near entry of row %d, radii %s then %s" % ((tile,) + forward + (row,) + transition[2:]))
         return block, schedule
     raise RuntimeError("no block forwards %d->%d in tile %d" % (forward + (tile,)))
+
+
+# Low bits of a colour sum hardly move the normalized colour, so only the bits from WIDE_BIT up
+# are asked to show when one of them is lost in the forward.
+WIDE_BIT = 9
+WIDE_TILE = 0
+WIDE_FORWARD = (3, 1)
+
+
+def wide_forward(taps, tile, row, updates, lost, pixel):
+    forwarded = fold_entry(updates[:lost], row)
+    for channel in ("red", "green", "blue"):
+        value = getattr(forwarded, channel)
+        if not value >> WIDE_BIT & 1:
+            return False
+        for bit in range(WIDE_BIT, value.bit_length()):
+            if value >> bit & 1 and entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.NEAR, dropped=(lost, channel, bit)) == pixel:
+                return False
+    return True
 
 
 # An own pair of radius 1 on a far tap must not be taken for an in-focus one. Search the
@@ -330,6 +400,26 @@ def own_pair_block(generator, tile, port):
     raise RuntimeError("no own pair of radius 1 on port %d of tile %d" % (port, tile))
 
 
+# Every tap of one slice reaches the destination of its own input row, and nothing else, so
+# the tile takes eleven cycles a row while its neighbours take at most seven. Rows must then
+# wait for the credits of that tile alone.
+def busy_tile_block(generator, tile):
+    centre = tile + model.CENTRE
+
+    def pixel(y, column):
+        inside = tile <= column < tile + model.SLICE and model.APRON <= y < model.APRON + ROWS
+        return colour(generator) + (FORWARDING_CONFIG.focus + (abs(column - centre) if inside else 0),)
+    block = fill(pixel)
+
+    # Check the bounds against the stream rate
+    for y, word in enumerate(row_bounds(block, FORWARDING_CONFIG)):
+        bounds = [word >> (8 * column) & 0xFF for column in range(model.COLUMNS)]
+        others = max(bound for column, bound in enumerate(bounds) if column != tile)
+        if model.APRON <= y < model.APRON + ROWS and not (bounds[tile] > model.BEATS_PER_ROW >= others):
+            raise RuntimeError("busy tile %d: input row %d has bounds %s" % (tile, y, bounds))
+    return block
+
+
 def forwarding(generator):
     blocks = [transition_block(generator, transitions) for transitions in TRANSITIONS]
 
@@ -340,6 +430,15 @@ def forwarding(generator):
         blocks.append(block)
         schedules.append(schedule)
     blocks.append(own_pair_block(generator, OWN_PAIR_TILE, OWN_PAIR_PORT))
+    schedules.append(model.schedule_block(model.make_taps(blocks[-1], FORWARDING_CONFIG), ROWS))
+
+    # Carry the high bits of the colour sums through a forward of tile 0
+    block, schedule = boundary_block(generator, schedules, WIDE_TILE, WIDE_FORWARD, wide=True)
+    blocks.append(block)
+    schedules.append(schedule)
+
+    # Make each tile in turn the only one slower than the stream
+    blocks += [busy_tile_block(generator, tile) for tile in range(model.COLUMNS)]
 
     # Check the cover at reload latencies above the planned one too
     for reload in FORWARDING_RELOADS:
