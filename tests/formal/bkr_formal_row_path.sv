@@ -406,6 +406,64 @@ module bkr_formal_row_path
     end
   end
 
+`ifdef TILE_PROOF
+  // Keep each full buffer on rows of its own parity
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_parity
+    always_ff @(posedge clk) begin
+      if (started && full[buffer]) begin
+        full_row_parity: assert (u_tile.buffer_row[buffer][0] == 1'(buffer));
+      end
+    end
+  end
+
+  // Keep the last beat in the beat register until the next one
+  logic last_buffer;
+
+  assign last_buffer = !u_tile.fill;
+
+  always_ff @(posedge clk) begin
+    if (started && tiles_ready) begin
+      if (partial) begin
+        beat_row_filling: assert (u_tile.beat_row == tile_next[7:3]);
+      end
+      if (!partial && !u_tile.beat_valid && full[last_buffer]) begin
+        beat_row_last: assert (u_tile.beat_row == u_tile.buffer_row[last_buffer]);
+      end
+    end
+  end
+
+  // Keep the taps of the last beat within the radius limit
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_beat_radius
+    always_ff @(posedge clk) begin
+      if (started && tiles_ready && (partial || full != '0)) begin
+        beat_radius: assert (u_tile.beat_taps[TAP_BITS*lane + TAP_RADIUS_LSB +: 3] <= 3'(MAX_RADIUS));
+      end
+    end
+  end
+`endif
+
+`ifdef DRAIN_PROOF
+  // Count the cycles since the credit that set each waiting row
+  logic [ROWS-1:0][3:0] waited;
+
+  for (genvar out_row = 0; out_row < ROWS; out_row++) begin : g_waited
+    always_ff @(posedge clk) begin
+      if (!u_tile.u_scheduler.waiting[out_row]) begin
+        waited[out_row] <= '0;
+      end else if (waited[out_row] != 4'd15) begin
+        waited[out_row] <= waited[out_row] + 1'b1;
+      end
+    end
+
+    // Drain a row of this tile no earlier than 8 cycles after its credit, as the top does
+    always_ff @(posedge clk) begin
+      if (started && drain_valid && drain_pair == tile_column[3:1] && drain_row == OUT_ROW_BITS'(out_row)) begin
+        drain_after_credit: assume (u_tile.u_scheduler.waiting[out_row] && waited[out_row] >= 4'(DRAIN_WAIT));
+      end
+    end
+  end
+`endif
+
   // Keep the checker's reset flag in step
   always_ff @(posedge clk) begin
     if (started) begin

@@ -1,7 +1,9 @@
 # Formal proofs of the mutation survivors
 
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := buffer0_even_row port3_not_column0 fifo_radius_limit overwrite_only_far near_lock_clear
+FORMAL_PROOFS := buffer0_even_row port3_not_column0 fifo_radius_limit overwrite_only_far near_lock_clear \
+  buffer0_issue_even load_after_own_beat drain_not_written written_read_discarded drain_gate_idle
+FORMAL_EQUIVALENCES := magnitude_sign_bit
 
 # A broken copy for each proof is given by the RTL file, the edit and a depth
 # that reaches the counterexample from reset.
@@ -20,11 +22,55 @@ FAULT_DEPTH_overwrite_only_far := 12
 FAULT_FILE_near_lock_clear := rtl/bkr_accum_rf.sv
 FAULT_EDIT_near_lock_clear := s/{operand\[LOCK\] | update_overwrite\[q\],/{operand[LOCK] | update_overwrite[q] | update_near[q],/
 FAULT_DEPTH_near_lock_clear := 12
+FAULT_FILE_buffer0_issue_even := rtl/bkr_slice_buffer.sv
+FAULT_EDIT_buffer0_issue_even := s/.enable      (write),/.enable      (write || free),/
+FAULT_DEPTH_buffer0_issue_even := 90
+FAULT_FILE_load_after_own_beat := rtl/bkr_lane_scheduler.sv
+FAULT_EDIT_load_after_own_beat := s/assign load = (!row_active || done) \&\& buffer_full\[load_buffer\];/assign load = (!row_active || done) \&\& buffer_full == 2'b11;/
+FAULT_DEPTH_load_after_own_beat := 90
+FAULT_FILE_drain_not_written := rtl/bkr_lane_scheduler.sv
+FAULT_EDIT_drain_not_written := s/DRAIN_DISTANCE = 10;/DRAIN_DISTANCE = 0;/; s/ \&\& !waiting\[out_row\];/;/
+FAULT_DEPTH_drain_not_written := 110
+FAULT_FILE_written_read_discarded := rtl/bkr_accum_rf.sv
+FAULT_EDIT_written_read_discarded := s/assign forwarded = |match;/assign forwarded = |match[2:0];/
+FAULT_DEPTH_written_read_discarded := 8
+FAULT_FILE_drain_gate_idle := rtl/bkr_accum_rf.sv
+FAULT_EDIT_drain_gate_idle := s/drain_dirty <= drain_read;/drain_dirty <= 1'b0;/
+FAULT_DEPTH_drain_gate_idle := 16
+
+# An equivalence compares one RTL file with an edited copy of it. Its fault
+# edit gives a copy that must differ.
+EQUIVALENCE_FILE_magnitude_sign_bit := rtl/bkr_slice_buffer.sv
+EQUIVALENCE_EDIT_magnitude_sign_bit := s/assign magnitude = distance < 0 ?/assign magnitude = (out_row == 6 ? distance ^ 7'sd8 : distance) < 0 ?/
+FAULT_EDIT_magnitude_sign_bit := s/assign magnitude = distance < 0 ?/assign magnitude = (out_row == 6 ? distance ^ 7'sh40 : distance) < 0 ?/
+
+# Compare the RTL file of equivalence $(1) with a copy edited by $(2) in
+# folder $(3), and set verdict
+define run_equivalence
+mkdir -p $(3); \
+copy=$(3)/$(notdir $(EQUIVALENCE_FILE_$(1))); \
+sed "$(2)" $(EQUIVALENCE_FILE_$(1)) > $$copy; \
+if cmp -s $(EQUIVALENCE_FILE_$(1)) $$copy; then \
+  verdict=unedited; \
+else \
+  EQUIVALENCE_GATE=$$copy yosys -q -l $(3).log -c tests/formal/$(1).tcl > /dev/null 2>&1 || true; \
+  if grep -q 'Equivalence successfully proven' $(3).log; then \
+    verdict=equivalent; \
+  elif grep -q 'unproven [$$]equiv cells' $(3).log; then \
+    verdict=different; \
+  else \
+    verdict=error; \
+  fi; \
+fi;
+endef
 
 # Bench with the property checkers bound in
 BENCH_PROPERTIES_DIR := $(FORMAL_DIR)/bench
 BENCH_PROPERTIES_FILES := tests/formal/bkr_tile_properties.sv tests/formal/bkr_scheduler_properties.sv \
-  tests/formal/bkr_tap_unit_properties.sv tests/formal/bkr_accum_rf_properties.sv
+  tests/formal/bkr_tap_unit_properties.sv tests/formal/bkr_accum_rf_properties.sv \
+  tests/formal/bkr_tile_issue_properties.sv tests/formal/bkr_tile_load_properties.sv \
+  tests/formal/bkr_tile_drain_properties.sv tests/formal/bkr_accum_rf_read_properties.sv \
+  tests/formal/bkr_accum_rf_drain_properties.sv
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bkr_top.json"))["files"]))')
 BENCH_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bkr_top.json"))["bench"]["files"]))')
 BENCH_ICG_MODEL := tests/reset/ICGx1_ASAP7_75t_L.sv
@@ -49,6 +95,16 @@ prove:
 	    failed=1; \
 	  fi; \
 	done; \
+	$(foreach proof,$(FORMAL_EQUIVALENCES), \
+	  echo "formal: comparing $(notdir $(EQUIVALENCE_FILE_$(proof))) for $(proof)"; \
+	  start=$$(date +%s); \
+	  $(call run_equivalence,$(proof),$(EQUIVALENCE_EDIT_$(proof)),$(FORMAL_DIR)/$(proof)) \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$verdict" = equivalent ]; then \
+	    echo "$(proof): PROVED ($$seconds s)"; \
+	  else \
+	    echo "$(proof): FAILED ($$verdict, see $(FORMAL_DIR)/$(proof).log)"; failed=1; \
+	  fi;) \
 	exit $$failed
 
 # Run each proof on a broken copy of one RTL file, where it must fail
@@ -73,6 +129,14 @@ prove-fault:
 	    else \
 	      echo "$(proof): UNEXPECTED status $${status:-none}, see $(FORMAL_DIR)/fault/$(proof).log"; unexpected=1; \
 	    fi; \
+	  fi;) \
+	$(foreach proof,$(FORMAL_EQUIVALENCES), \
+	  echo "formal: breaking $(notdir $(EQUIVALENCE_FILE_$(proof))) for $(proof)"; \
+	  $(call run_equivalence,$(proof),$(FAULT_EDIT_$(proof)),$(FORMAL_DIR)/fault/$(proof)) \
+	  if [ "$$verdict" = different ]; then \
+	    echo "$(proof): FAILED as expected ($$(grep -m1 -o 'Unproven [$$]equiv [^ ]* [^ ]*' $(FORMAL_DIR)/fault/$(proof).log | cut -d' ' -f4))"; \
+	  else \
+	    echo "$(proof): UNEXPECTED verdict $$verdict, see $(FORMAL_DIR)/fault/$(proof).log"; unexpected=1; \
 	  fi;) \
 	exit $$unexpected
 
