@@ -107,15 +107,23 @@ def resets(generator):
     return blocks, configs
 
 
-# The last set has an aperture gain with low bits, which moves every radius step off a multiple
-# of 64, and a radius 0 weight small enough that the truncated products of a gain show.
+# The fifth set has an aperture gain with low bits, which moves every radius step off a multiple
+# of 64, and a radius 0 weight small enough that the truncated products of a gain show. The last
+# set makes every pixel bright under gain code 2, with an odd radius 2 weight. An in-focus pixel
+# holds its entry alone, so its weight shows only through the truncated products. Of the radius 0
+# weights whose triple needs bit 8, only 86 changes a pixel when that bit is lost.
 SATURATION_CONFIGS = [
     model.Config(512, 64, 1000, 1, (255, 80, 60, 20, 9, 250)),
     model.Config(512, 64, 1000, 3, (255, 52, 20, 9, 6, 48)),
     model.Config(512, 64, 1023, 0, (0, 52, 0, 9, 0, 4)),
     model.Config(512, 64, 1023, 0, model.DEFAULT_CONFIG.weights),
     model.Config(512, 13, 512, 0, (1, 52, 20, 9, 6, 4)),
+    model.Config(512, 64, 0, 2, (86, 52, 21, 9, 6, 4)),
 ]
+BRIGHT_CONFIG = 4
+TRIPLE_CONFIG = 5
+TRIPLE_TILE = 0
+TRIPLE_PORT = 0
 ORANGE = (1023, 512, 128)
 LIMIT_TILE = 7
 LIMIT_ROW = 3
@@ -144,15 +152,15 @@ def radius_offset(config, radius):
 
 
 # A bright in-focus pixel keeps its plain weight under gain code 0. Search the radii of one input
-# row for a slice whose bright own pair issues on the chosen port, and whose pixel a weight of
-# four times the plain one would change. The far entry of an in-focus destination holds its own
-# pair alone.
+# row for a slice whose bright own pair issues on the chosen port, and whose pixel a wrong weight
+# would change, four times the plain one unless given. The far entry of an in-focus destination
+# holds its own pair alone.
 BRIGHT_TILE = 13
 BRIGHT_PORT = 2
 
 
-def bright_own_pair_block(generator, config, tile, port):
-    quadruple = config.weights[0] * 4
+def bright_own_pair_block(generator, config, tile, port, wrong=None):
+    wrong = config.weights[0] * 4 if wrong is None else wrong
     for attempt in range(20000):
         y = model.APRON + generator.randrange(ROWS)
         row = y - model.APRON
@@ -169,12 +177,52 @@ def bright_own_pair_block(generator, config, tile, port):
         if (port, row, model.CENTRE) not in [pair for issue in issues for pair in issue]:
             continue
         far, near = model.accumulate(taps, config, ROWS)[tile][row]
-        wrong = model.Entry(True, True, *model.tap_products(own, quadruple), quadruple)
-        if model.composite(far, near) == model.composite(wrong, near):
+        if model.composite(far, near) == model.composite(model.Entry(True, True, *model.tap_products(own, wrong), wrong), near):
             continue
         print("saturation: tile %d issues the bright own pair of row %d on port %d" % (tile, row, port))
         return block
     raise RuntimeError("no bright own pair on port %d of tile %d" % (port, tile))
+
+
+# A far green sum of 2^19 or more must keep its top bit when the last pair of the entry writes it
+# from port 1. Search far radii around one output row of a tile, with full-scale green, for an
+# entry whose last pair issues on that port and adds to it.
+GREEN_TILE = 0
+GREEN_ROW = 1
+GREEN_PORT = 1
+
+
+def pair_port(taps, tile, y, row, x):
+    for issue in model.schedule_row(model.row_pairs(taps[y], y, tile, ROWS)):
+        for port, issue_row, issue_x in issue:
+            if (issue_row, issue_x) == (row, x):
+                return port
+    return None
+
+
+def green_sum_block(generator, config, tile, row, port):
+    top = 1 << (model.SUM_BITS - 1)
+    for attempt in range(20000):
+        def pixel(y, column):
+            if tile <= column < tile + model.SLICE and row <= y <= row + 2 * model.APRON:
+                offset = radius_offset(config, generator.randrange(1, model.MAX_RADIUS + 1))
+                return (generator.randrange(1024), 1023, generator.randrange(1024), config.focus - offset)
+            return colour(generator) + (config.focus,)
+        block = fill(pixel)
+        taps = model.make_taps(block, config)
+
+        # Take the entry whose last pair lands on the port and sets the top bit of the green sum
+        updates = entry_updates(taps, config, tile, row, model.FAR)
+        entry = fold_entry(updates, row)
+        last_y, last_x = updates[-1][:2]
+        if entry.green < top or entry == fold_entry(updates[:-1], row) or pair_port(taps, tile, last_y, row, last_x) != port:
+            continue
+        near = model.accumulate(taps, config, ROWS)[tile][row][model.NEAR]
+        if model.composite(entry, near) == model.composite(entry._replace(green=entry.green - top), near):
+            continue
+        print("saturation: tile %d writes far green sum %d of row %d last on port %d" % (tile, entry.green, row, port))
+        return block
+    raise RuntimeError("no far green sum of 2^19 written last on port %d of tile %d" % (port, tile))
 
 
 def saturation(generator):
@@ -206,7 +254,14 @@ def saturation(generator):
     blocks.append(near_object_block(generator, focus, 5, 5))
 
     # Keep the plain weight of a bright in-focus pixel under gain code 0
-    blocks.append(bright_own_pair_block(generator, SATURATION_CONFIGS[-1], BRIGHT_TILE, BRIGHT_PORT))
+    blocks.append(bright_own_pair_block(generator, SATURATION_CONFIGS[BRIGHT_CONFIG], BRIGHT_TILE, BRIGHT_PORT))
+
+    # Carry the top bit of a far green sum
+    blocks.append(green_sum_block(generator, SATURATION_CONFIGS[0], GREEN_TILE, GREEN_ROW, GREEN_PORT))
+
+    # Keep bit 8 of a tripled weight at a bright in-focus pixel
+    config = SATURATION_CONFIGS[TRIPLE_CONFIG]
+    blocks.append(bright_own_pair_block(generator, config, TRIPLE_TILE, TRIPLE_PORT, config.weights[0] * 3 & ~(1 << 8)))
     return blocks, SATURATION_CONFIGS
 
 
@@ -240,7 +295,7 @@ def transition_block(generator, transitions, side=-1):
 
 # Follow the pairs of one entry of a tile in raster order, then fold them into the entry.
 # A lost update reads the entry from before the pair ahead of it, as a missed forward does,
-# and a forced overwrite takes the pair as an in-focus own pair.
+# a forced overwrite takes the pair as an in-focus own pair, and a plain pair is never one.
 def entry_updates(taps, config, tile, row, layer):
     updates = []
     for y, tap_row in enumerate(taps):
@@ -251,11 +306,11 @@ def entry_updates(taps, config, tile, row, layer):
     return updates
 
 
-def fold_entry(updates, row, lost=None, overwrite=None, dropped=None):
+def fold_entry(updates, row, lost=None, overwrite=None, dropped=None, plain=None):
     entry = model.EMPTY
     before = entry
     for index, (y, x, tap, weight) in enumerate(updates):
-        own_pair = x == model.CENTRE and y == row + model.APRON
+        own_pair = x == model.CENTRE and y == row + model.APRON and index != plain
         radius = 0 if index == overwrite else tap.radius
         operand = before if index == lost else entry
         if dropped is not None and index == dropped[0]:
@@ -266,9 +321,9 @@ def fold_entry(updates, row, lost=None, overwrite=None, dropped=None):
     return entry
 
 
-def entry_pixel(taps, config, tile, row, layer, lost=None, overwrite=None, dropped=None):
+def entry_pixel(taps, config, tile, row, layer, lost=None, overwrite=None, dropped=None, plain=None):
     entries = model.accumulate(taps, config, ROWS)[tile][row]
-    entries[layer] = fold_entry(entry_updates(taps, config, tile, row, layer), row, lost, overwrite, dropped)
+    entries[layer] = fold_entry(entry_updates(taps, config, tile, row, layer), row, lost, overwrite, dropped, plain)
     return model.composite(*entries)
 
 
@@ -400,6 +455,40 @@ def own_pair_block(generator, tile, port):
     raise RuntimeError("no own pair of radius 1 on port %d of tile %d" % (port, tile))
 
 
+# An in-focus destination shuts out the far taps of its own input row. Search the radii of that
+# row for a slice whose own pair issues on the chosen port, for one of the chosen output rows,
+# and whose pixel would change if the own pair were taken as a plain far pair.
+FOCUS_PAIR_TILE = 4
+FOCUS_PAIR_PORT = 2
+FOCUS_PAIR_ROWS = (4, 6)
+
+
+def focus_pair_block(generator, tile, port, rows):
+    for attempt in range(20000):
+        row = generator.choice(rows)
+        y = row + model.APRON
+        radii = [generator.randrange(model.MAX_RADIUS + 1) for column in range(model.SLICE)]
+        sides = [generator.choice((-1, 1)) for column in range(model.SLICE)]
+        radii[model.CENTRE] = 0
+
+        block = fill(lambda block_row, column: colour(generator) + (FORWARDING_CONFIG.focus,))
+        for x in range(model.SLICE):
+            block[y][tile + x] = block[y][tile + x][:3] + (FORWARDING_CONFIG.focus + sides[x] * radii[x],)
+        taps = model.make_taps(block, FORWARDING_CONFIG)
+
+        # Take the slice whose own pair issues on the port next to other far pairs of the entry
+        issues = model.schedule_row(model.row_pairs(taps[y], y, tile, ROWS))
+        if (port, row, model.CENTRE) not in [pair for issue in issues for pair in issue]:
+            continue
+        updates = entry_updates(taps, FORWARDING_CONFIG, tile, row, model.FAR)
+        own = [index for index, update in enumerate(updates) if update[0] == y and update[1] == model.CENTRE]
+        if len(updates) < 2 or entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.FAR) == entry_pixel(taps, FORWARDING_CONFIG, tile, row, model.FAR, plain=own[0]):
+            continue
+        print("forwarding: tile %d issues the in-focus own pair of row %d on port %d, radii %s" % (tile, row, port, "".join(map(str, radii))))
+        return block
+    raise RuntimeError("no in-focus own pair on port %d of tile %d" % (port, tile))
+
+
 # Every tap of one slice reaches the destination of its own input row, and nothing else, so
 # the tile takes eleven cycles a row while its neighbours take at most seven. Rows must then
 # wait for the credits of that tile alone.
@@ -439,6 +528,9 @@ def forwarding(generator):
 
     # Make each tile in turn the only one slower than the stream
     blocks += [busy_tile_block(generator, tile) for tile in range(model.COLUMNS)]
+
+    # Shut out far taps at an in-focus destination
+    blocks.append(focus_pair_block(generator, FOCUS_PAIR_TILE, FOCUS_PAIR_PORT, FOCUS_PAIR_ROWS))
 
     # Check the cover at reload latencies above the planned one too
     for reload in FORWARDING_RELOADS:
