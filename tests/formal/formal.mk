@@ -2,7 +2,8 @@
 
 FORMAL_DIR ?= build/formal
 FORMAL_PROOFS := buffer0_even_row port3_not_column0 fifo_radius_limit overwrite_only_far near_lock_clear \
-  buffer0_issue_even load_after_own_beat drain_not_written written_read_discarded drain_gate_idle
+  buffer0_issue_even load_after_own_beat drain_not_written written_read_discarded drain_gate_idle \
+  release_count_exit buffer1_free_early buffer_read_not_written
 FORMAL_EQUIVALENCES := magnitude_sign_bit
 
 # A broken copy for each proof is given by the RTL file, the edit and a depth
@@ -37,6 +38,15 @@ FAULT_DEPTH_written_read_discarded := 8
 FAULT_FILE_drain_gate_idle := rtl/bkr_accum_rf.sv
 FAULT_EDIT_drain_gate_idle := s/drain_dirty <= drain_read;/drain_dirty <= 1'b0;/
 FAULT_DEPTH_drain_gate_idle := 16
+FAULT_FILE_release_count_exit := rtl/bkr_config_fetch.sv
+FAULT_EDIT_release_count_exit := s/if (!ack_sync \&\& check_count == 2'd2) begin/if (!ack_sync \&\& check_count == 2'd3) begin/
+FAULT_DEPTH_release_count_exit := 40
+FAULT_FILE_buffer1_free_early := rtl/bkr_tile.sv
+FAULT_EDIT_buffer1_free_early := s/\.free         (buffer_free\[buffer\])/.free         (buffer_free[0])/
+FAULT_DEPTH_buffer1_free_early := 80
+FAULT_FILE_buffer_read_not_written := rtl/bkr_lane_scheduler.sv
+FAULT_EDIT_buffer_read_not_written := s/issue_buffer <= current;/issue_buffer <= !current;/
+FAULT_DEPTH_buffer_read_not_written := 80
 
 # An equivalence compares one RTL file with an edited copy of it. Its fault
 # edit gives a copy that must differ.
@@ -70,7 +80,8 @@ BENCH_PROPERTIES_FILES := tests/formal/bkr_tile_properties.sv tests/formal/bkr_s
   tests/formal/bkr_tap_unit_properties.sv tests/formal/bkr_accum_rf_properties.sv \
   tests/formal/bkr_tile_issue_properties.sv tests/formal/bkr_tile_load_properties.sv \
   tests/formal/bkr_tile_drain_properties.sv tests/formal/bkr_accum_rf_read_properties.sv \
-  tests/formal/bkr_accum_rf_drain_properties.sv
+  tests/formal/bkr_accum_rf_drain_properties.sv tests/formal/bkr_config_fetch_properties.sv \
+  tests/formal/bkr_tile_free_properties.sv tests/formal/bkr_tile_write_properties.sv
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bkr_top.json"))["files"]))')
 BENCH_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bkr_top.json"))["bench"]["files"]))')
 BENCH_ICG_MODEL := tests/reset/ICGx1_ASAP7_75t_L.sv
