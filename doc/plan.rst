@@ -757,3 +757,29 @@ The RTL is frozen at commit 8ed09ef, the RTL that the routed tile signed off
 with. From here on, every RTL change names in its commit the sign-off
 report, review finding or failing test that asks for it, and the bench's
 coverage check runs in CI.
+
+Verification
+------------
+
+The testbench (``tb/bkr_tb.sv``) drives the top's ports alone and compares
+every output pixel with the reference model's, read from the cases that
+``tests/gen_cases.py`` writes. Its nine runs are the maximum-blur workload,
+images with the output held from the start, random input and output stalls
+under two seeds, commits in mid-stream, a core reset and a ring reset in
+mid-traffic, saturation with highlight gain, and forwarding. The sign-off
+runs the same bench on each level, with the tile's mutants in
+``u_tile_0``.
+
+The workload and forwarding runs also hold the scheduler to its policy. The
+case generator gives each input row's lower bound in every tile, and the
+bench predicts the start of each row at the tap port from those bounds, the
+seven beats of a row and the reload loop. It fits the loop's length and the
+lag at the port, and fails when any row is off the fit, so that a stall
+that the specification doesn't allow fails even where the throughput target
+is met. The design fits with a loop of 13 cycles, one more than the count in
+*Reload loop*, and a lag of one row.
+
+Invariants that no port shows, such as slice buffer 0 holding only even
+input rows, are proved from reset by k-induction (``make prove``), and the
+same checkers run in the bench with ``make bench-properties``
+(``runs/mutants.rst``).
