@@ -45,8 +45,8 @@ top: near-layer lock bit stuck at 0        reasoned unreachable      proved unre
 =========================================  ========================  =========================================
 
 With the new bench the tile catches 29 of 30 mutants over all modules and 20
-of 20 in control logic, and the top 28 of 30 and 20 of 20 (the run of
-``make signoff`` that release 1.2 takes, see ``runs/table.rst``).
+of 20 in control logic (run 45), and the top 28 of 30 and 20 of 20 (run 46),
+in the run of ``make signoff`` that release 1.2 takes.
 
 Scheduler pace check
 ~~~~~~~~~~~~~~~~~~~~
@@ -96,7 +96,8 @@ because it may not reach inside the design. ``make prove-fault`` runs each
 proof once on a copy of one RTL file in which its property is false, written
 under ``build/formal/``, and passes only when every proof there ends with a
 counterexample. ``make signoff`` runs ``prove`` and ``bench-properties``;
-``prove-fault`` takes about half an hour and runs on its own.
+``prove-fault`` runs on its own, and on commit 7da84d2 every one of the
+fourteen broken copies failed as expected, in 28 minutes.
 
 Every proof holds ``scan_en`` at 0 and uses the project's model of the clock
 gate cell, with two solver steps a core cycle. Inputs that a proof does not
@@ -237,6 +238,33 @@ search with a weight that changes no pixel, the forward search with its
 lowest bit at 19, the green-sum search with the default weights, and the
 in-focus own-pair search on port 4.
 
+The run of release 1.2
+----------------------
+
+``make signoff THREADS=8`` on commit 3fdf2ee, from a clean checkout with an
+empty build folder, rebuilt release 1.1 and exited 0 in 68 minutes. The
+comparison with release 1.1 found all eight files equal (routed DEF, GDS
+without its dates, and netlists of both ECO layouts), both ECO netlists were
+proved against the RTL, all fourteen proofs ended PROVED, and the bench with
+the checkers bound in passed its nine runs. From the two sign-off runs:
+
+.. code-block:: text
+
+   tile (run 45)
+   PASS  bench        12 of 12 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bkr_tile_leak: 28 passed
+   top (run 46)
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bkr_top_leak: 30 passed
+
+Every recorded figure came out as in release 1.1, so the run wrote no new
+row into ``runs/signoff.csv``. Under the release bars, on the same build,
+the tile passed 29 checks (run 47) and the top 31 (run 48).
+
 Not checked
 -----------
 
@@ -245,5 +273,6 @@ project's model, not the kit's cell. The top's drain timing, on which
 ``drain_not_written`` rests, is assumed from the interface and not proved.
 Three survivors of the wider draws are explained by reasoning alone (tile s2
 17, top s2 5) or can't be shown in a zero-delay simulation (top s2 19 and
-98). The bench's simulation time is the sign-off's ``rtl_simulation_s``,
-about 5 to 9 s for the nine runs against the 40 s allowed.
+98). The nine bench runs took 4.7 s of simulation together in run 45
+(the sign-off's ``rtl_simulation_s``), against the 40 s allowed, and CI ran
+in 529 s on commit 7da84d2 while ``make signoff`` shared the machine.

@@ -52,6 +52,10 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 42     67ecb84    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (leakage ECO, clean rebuild)
 43     67ecb84    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (leakage ECO, clean rebuild)
 44     55ce461    bkr_top   release       20.1    0       5.2       20     0        5,760 (layout of run 43)
+45     3fdf2ee    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (release 1.2, clean rebuild)
+46     3fdf2ee    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (release 1.2, clean rebuild)
+47     3fdf2ee    bkr_tile  release       27.4    0       9.2       1      0        4,565 (layout of run 45)
+48     3fdf2ee    bkr_top   release       20.1    0       5.2       20     0        5,760 (layout of run 46)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -76,6 +80,10 @@ sign-off's slack check on ECOs of the top on the same release layout, run
 40 being the ECO that commit 1ae1392 holds; run 41 is the tile of run 37
 under the release bars; runs 42 and 43 are the clean rebuild on commit
 67ecb84 that release 1.1 takes, and run 44 its top under the release bars.
+Runs 45 and 46 are the clean rebuild by ``make signoff`` on commit 3fdf2ee
+that release 1.2 takes, with the new bench and the same layouts byte for
+byte (run record *Mutation testing and coverage*), and runs
+47 and 48 are the same layouts under the release bars.
 
 From run 3 on, hold is at the fast corner with propagated clocks, overflow is
 in tracks over the global router's adjusted capacity, and DRC counts the
@@ -92,5 +100,5 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
 ``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
 ``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (runs 33 to
-36), ``leakage_eco.rst`` (run 37 on).
+36), ``leakage_eco.rst`` (runs 37 to 44), ``mutants.rst`` (run 45 on).
 The top's area is that of its own cells, the tiles aside.
