@@ -2,6 +2,6 @@
 
 # Functional timing with scan_en left free, so that the flow buffers it and
 # repairs hold on shift paths. Sign-off holds it by case analysis per mode.
-set core_period 941
+source constraints/part.sdc
 set scan_mode free
 source constraints/bkr_tile.common.sdc

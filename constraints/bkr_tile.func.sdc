@@ -1,5 +1,5 @@
 # Lane tile, functional mode
 
-set core_period 941
+source constraints/part.sdc
 set scan_mode 0
 source constraints/bkr_tile.common.sdc

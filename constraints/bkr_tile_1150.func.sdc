@@ -1,0 +1,5 @@
+# Lane tile, 1.15 GHz grade, functional mode
+
+source constraints/grade_1150.sdc
+set scan_mode 0
+source constraints/bkr_tile.common.sdc

@@ -1,0 +1,6 @@
+# Lane tile, 1.15 GHz grade, scan shift
+
+source constraints/grade_1150.sdc
+set core_period 10000
+set scan_mode 1
+source constraints/bkr_tile.common.sdc
