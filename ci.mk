@@ -36,10 +36,10 @@ ci-flow:
 # Constraints and taps before routing
 ci-early: ci-flow
 	@echo "ci: early sign-off of the placed tile"
-	signoff run signoff/bkr_tile.toml -j $(SIGNOFF_JOBS) --early build/bkr_tile/bkr_tile.place.def --out build/signoff-ci/bkr_tile.early
+	signoff run signoff/bkr_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bkr_tile/bkr_tile.place.def --out build/signoff-ci/bkr_tile.early
 	@echo "ci: early sign-off of the top netlist"
 	$(MAKE) --no-print-directory -j1 synth-top
-	signoff run signoff/bkr_top.toml -j $(SIGNOFF_JOBS) --early build/bkr_top/synth/bkr_top.v --out build/signoff-ci/bkr_top.early
+	signoff run signoff/bkr_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bkr_top/synth/bkr_top.v --out build/signoff-ci/bkr_top.early
 
 # Floorplan and scan targets of the placed tile
 ci-floorplan: ci-flow
@@ -49,5 +49,5 @@ ci-floorplan: ci-flow
 # Placed tile: every constraint query matches, every endpoint is timed in
 # both modes, the placement is legal and no supply pin is open
 check-placed-tile: $(TILE_RESULTS)/3_place.odb
-	CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDCS="constraints/bkr_tile.func.sdc constraints/bkr_tile.shift.sdc" \
-	  $(call run_layout_script,scripts/check_placed.tcl,build/bkr_tile/check_placed.log)
+	CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDCS="$(TILE_SDC_STEM).func.sdc $(TILE_SDC_STEM).shift.sdc" \
+	  $(call run_layout_script,scripts/check_placed.tcl,$(BUILD)/bkr_tile/check_placed.log)

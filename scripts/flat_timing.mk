@@ -1,23 +1,23 @@
 # Flat timing of the top across the hierarchy
 
-FLAT_DIR ?= build/flat
-FLAT_TOP_NETLIST ?= build/bkr_top/bkr_top.final.v
-FLAT_TILE_NETLIST ?= build/bkr_tile/views/bkr_tile.v
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/bkr_top/bkr_top.final.v
+FLAT_TILE_NETLIST ?= $(BUILD)/bkr_tile/views/bkr_tile.v
 # ASAP7 has one set of extraction rules, so the top's one SPEF serves both corners
-FLAT_TOP_SPEF_SS ?= build/bkr_top/bkr_top.final.spef
-FLAT_TOP_SPEF_FF ?= build/bkr_top/bkr_top.final.spef
-FLAT_TILE_SPEF_SS ?= build/bkr_tile/views/bkr_tile_SS.spef
-FLAT_TILE_SPEF_FF ?= build/bkr_tile/views/bkr_tile_FF.spef
+FLAT_TOP_SPEF_SS ?= $(BUILD)/bkr_top/bkr_top.final.spef
+FLAT_TOP_SPEF_FF ?= $(BUILD)/bkr_top/bkr_top.final.spef
+FLAT_TILE_SPEF_SS ?= $(BUILD)/bkr_tile/views/bkr_tile_SS.spef
+FLAT_TILE_SPEF_FF ?= $(BUILD)/bkr_tile/views/bkr_tile_FF.spef
 
 # Placed levels, timed on estimated parasitics until the routed ones exist.
 # They have no clock tree, so their clocks stay ideal unless set otherwise.
-FLAT_PLACED_DIR ?= build/flat/placed
+FLAT_PLACED_DIR ?= $(BUILD)/flat/placed
 FLAT_PLACED_CLOCKS ?= ideal
-FLAT_PLACED_TOP_NETLIST ?= build/bkr_top/bkr_top.place.v
-FLAT_PLACED_TOP_DEF ?= build/bkr_top/bkr_top.place.def
-FLAT_PLACED_TILE_NETLIST ?= build/bkr_tile/bkr_tile.place.v
-FLAT_PLACED_TILE_DEF ?= build/bkr_tile/bkr_tile.place.def
-FLAT_PLACED_TILE_LEF ?= build/bkr_tile/views/bkr_tile.lef
+FLAT_PLACED_TOP_NETLIST ?= $(BUILD)/bkr_top/bkr_top.place.v
+FLAT_PLACED_TOP_DEF ?= $(BUILD)/bkr_top/bkr_top.place.def
+FLAT_PLACED_TILE_NETLIST ?= $(BUILD)/bkr_tile/bkr_tile.place.v
+FLAT_PLACED_TILE_DEF ?= $(BUILD)/bkr_tile/bkr_tile.place.def
+FLAT_PLACED_TILE_LEF ?= $(BUILD)/bkr_tile/views/bkr_tile.lef
 
 # Time one mode at one corner in a session of its own: folder, mode, corner,
 # top netlist, tile netlist, top SPEF, tile SPEF, parasitics, clocks

@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -12,7 +12,7 @@ HANDOFF_TOP_GDS := $(LEAK_TOP_GDS)
 HANDOFF_TILE_VIEWS := $(LEAK_TILE_VIEWS)
 HANDOFF_TOP_LEF := $(LEAK_TOP_VIEWS)/bkr_top.lef
 HANDOFF_TOP_DEF := $(LEAK_TOP_DEF)
-HANDOFF_TOP_NETLIST := build/bkr_top/bkr_top.leak.v
+HANDOFF_TOP_NETLIST := $(BUILD)/bkr_top/bkr_top.leak.v
 TILE_SIGNOFF := build/signoff/bkr_tile_leak
 TOP_SIGNOFF := build/signoff/bkr_top_leak
 HANDOFF_SCRIPTS := flow/handoff/load_routed.tcl
@@ -75,7 +75,7 @@ $(HANDOFF)/bkr_top_%.spef: $(TOP_SIGNOFF)/report.json
 
 # Stand-alone SDC of each level and mode, read back from the project's SDC on
 # the routed netlist at the slow and the fast corner
-$(HANDOFF)/bkr_tile.%.sdc: constraints/bkr_tile.%.sdc constraints/bkr_tile.common.sdc $(HANDOFF)/bkr_tile.v \
+$(HANDOFF)/bkr_tile.%.sdc: $(TILE_SDC_STEM).%.sdc constraints/bkr_tile.common.sdc $(GRADE_SDC) $(HANDOFF)/bkr_tile.v \
   $(HANDOFF)/bkr_tile_SS.spef $(HANDOFF)/bkr_tile_FF.spef flow/handoff/standalone_sdc.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_TOP=bkr_tile HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_CORNERS='SS FF' HANDOFF_LEFS= \
@@ -83,7 +83,7 @@ $(HANDOFF)/bkr_tile.%.sdc: constraints/bkr_tile.%.sdc constraints/bkr_tile.commo
 	  HANDOFF_COMMIT=$(handoff_commit) HANDOFF_OUT=$@ \
 	  $(call run_layout_script,flow/handoff/standalone_sdc.tcl,$(HANDOFF_LOGS)/bkr_tile.$*.sdc.log)
 
-$(HANDOFF)/bkr_top.%.sdc: constraints/bkr_top.%.sdc constraints/bkr_top.common.sdc $(HANDOFF)/bkr_top.v \
+$(HANDOFF)/bkr_top.%.sdc: $(TOP_SDC_STEM).%.sdc constraints/bkr_top.common.sdc $(GRADE_SDC) $(HANDOFF)/bkr_top.v \
   $(HANDOFF)/bkr_top_SS.spef $(HANDOFF)/bkr_top_FF.spef $(HANDOFF)/bkr_tile_SS.lib $(HANDOFF)/bkr_tile_FF.lib \
   $(HANDOFF)/bkr_tile.lef flow/handoff/standalone_sdc.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_LOGS)
@@ -126,8 +126,8 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	    $(call handoff_entry,bkr_tile_$(corner).spef,bkr_tile,SPEF $(corner),$(TILE_SIGNOFF)/parasitics/$(corner).spef,$(TILE_DB),$(ONE_EXTRACTION)) \
 	    $(call handoff_entry,bkr_top_$(corner).spef,bkr_top,SPEF $(corner),$(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_DB),$(ONE_EXTRACTION))) \
 	  $(foreach mode,$(HANDOFF_MODES), \
-	    $(call handoff_entry,bkr_tile.$(mode).sdc,bkr_tile,SDC $(mode),constraints/bkr_tile.$(mode).sdc,$(TILE_DB),) \
-	    $(call handoff_entry,bkr_top.$(mode).sdc,bkr_top,SDC $(mode),constraints/bkr_top.$(mode).sdc,$(TOP_DB),))
+	    $(call handoff_entry,bkr_tile.$(mode).sdc,bkr_tile,SDC $(mode),$(TILE_SDC_STEM).$(mode).sdc,$(TILE_DB),) \
+	    $(call handoff_entry,bkr_top.$(mode).sdc,bkr_top,SDC $(mode),$(TOP_SDC_STEM).$(mode).sdc,$(TOP_DB),))
 
 # Read every view back in sta: each Liberty alone, each SDC with its netlist
 # and extraction, and the fast model against the slow one

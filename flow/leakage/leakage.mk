@@ -1,6 +1,6 @@
 # Leakage ECO of release 1.1
 
-LEAK_DIR := build/leak
+LEAK_DIR := $(BUILD)/leak
 LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.tcl measure.tcl)
 LEAK_TOP_SCRIPTS := $(LEAK_SCRIPTS) flow/leakage/extract.tcl flow/leakage/hold_keep.tcl
 # Margins of the swap in ps: setup at the slow corner that a swap must keep,
@@ -23,14 +23,14 @@ LEAK_HOLD_MIN := 5
 # The flow's GDS merge takes the cells of every flavour named here
 LEAK_FLOW_VT := ASAP7_USE_VT='LVT SLVT RVT'
 
-LEAK_TILE := build/bkr_tile/flow/results/asap7/bkr_tile/leak
-LEAK_TILE_DEF := build/bkr_tile/bkr_tile.leak.def
-LEAK_TILE_GDS := build/bkr_tile/bkr_tile.leak.gds
-LEAK_TILE_VIEWS := build/bkr_tile/leak_views
-LEAK_TOP := build/bkr_top/flow/results/asap7/bkr_top/leak
-LEAK_TOP_DEF := build/bkr_top/bkr_top.leak.def
-LEAK_TOP_GDS := build/bkr_top/bkr_top.leak.gds
-LEAK_TOP_VIEWS := build/bkr_top/leak_views
+LEAK_TILE := $(BUILD)/bkr_tile/flow/results/asap7/bkr_tile/leak
+LEAK_TILE_DEF := $(BUILD)/bkr_tile/bkr_tile.leak.def
+LEAK_TILE_GDS := $(BUILD)/bkr_tile/bkr_tile.leak.gds
+LEAK_TILE_VIEWS := $(BUILD)/bkr_tile/leak_views
+LEAK_TOP := $(BUILD)/bkr_top/flow/results/asap7/bkr_top/leak
+LEAK_TOP_DEF := $(BUILD)/bkr_top/bkr_top.leak.def
+LEAK_TOP_GDS := $(BUILD)/bkr_top/bkr_top.leak.gds
+LEAK_TOP_VIEWS := $(BUILD)/bkr_top/leak_views
 
 .PHONY: leak-tile leak-top leak-measure leak-check-tile leak-check-top
 leak-tile: $(LEAK_TILE_DEF) $(LEAK_TILE_GDS) $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_DIR)/bkr_tile_checks.txt
@@ -76,23 +76,23 @@ endef
 
 # The tile
 $(LEAK_TILE)/6_final.odb: $(TILE_ECO)/6_final.odb $(TILE_VIEWS)/bkr_tile.lef $(LEAK_SCRIPTS) \
-  constraints/bkr_tile.func.sdc constraints/bkr_tile.common.sdc
+  $(TILE_SDC_STEM).func.sdc constraints/bkr_tile.common.sdc
 	$(call leak_swap,bkr_tile,$(TILE_ECO)/6_final.odb,$(TILE_VIEWS)/bkr_tile_SS.spef,$(LEAK_SETUP_MARGIN_TILE),$(LEAK_TILE),,0,$(LEAK_PORT_ALLOWANCE_TILE))
 
 $(LEAK_TILE_DEF): $(LEAK_TILE)/6_final.odb
 	cp $(LEAK_TILE)/6_final.def $@
-	cp $(LEAK_TILE)/6_final.v build/bkr_tile/bkr_tile.leak.v
+	cp $(LEAK_TILE)/6_final.v $(BUILD)/bkr_tile/bkr_tile.leak.v
 
 $(LEAK_TILE_GDS): $(LEAK_TILE)/6_final.odb
-	mkdir -p build/bkr_tile/flow/logs/asap7/bkr_tile/leak build/bkr_tile/flow/reports/asap7/bkr_tile/leak
-	$(call timed,$(tile_flow_step) FLOW_VARIANT=leak $(LEAK_FLOW_VT) do-gds 2>&1 | tee build/bkr_tile/leak_gds.log,leak gds)
+	mkdir -p $(BUILD)/bkr_tile/flow/logs/asap7/bkr_tile/leak $(BUILD)/bkr_tile/flow/reports/asap7/bkr_tile/leak
+	$(call timed,$(tile_flow_step) FLOW_VARIANT=leak $(LEAK_FLOW_VT) do-gds 2>&1 | tee $(BUILD)/bkr_tile/leak_gds.log,leak gds)
 	cp $(LEAK_TILE)/6_final.gds $@
 
-$(LEAK_TILE_VIEWS)/bkr_tile.lef: $(LEAK_TILE)/6_final.odb constraints/bkr_tile.func.sdc constraints/bkr_tile.common.sdc \
+$(LEAK_TILE_VIEWS)/bkr_tile.lef: $(LEAK_TILE)/6_final.odb $(TILE_SDC_STEM).func.sdc constraints/bkr_tile.common.sdc \
   flow/common/write_abstract.tcl flow/leakage/write_views.tcl
 	mkdir -p $(LEAK_TILE_VIEWS)
 	for corner in FF TT SS; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(LEAK_TILE)/6_final.odb VIEW_ROUTED=1 VIEW_SDC=constraints/bkr_tile.func.sdc VIEW_DIR=$(LEAK_TILE_VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LEAK_TILE)/6_final.odb VIEW_ROUTED=1 VIEW_SDC=$(TILE_SDC_STEM).func.sdc VIEW_DIR=$(LEAK_TILE_VIEWS) \
 	    $(call run_layout_script,flow/leakage/write_views.tcl,$(LEAK_TILE_VIEWS)/write_$$corner.log); \
 	done
 
@@ -111,32 +111,32 @@ $(LEAK_TOP_RELEASE_SPEF): $(TOP_FINAL_DEF) $(TILE_VIEWS)/bkr_tile.lef flow/leaka
 # Registers of the top with little hold slack at FF keep their cells
 LEAK_TOP_HOLD_KEEP := $(LEAK_DIR)/bkr_top_hold_keep.txt
 $(LEAK_TOP_HOLD_KEEP): $(TOP_ECO)/6_final.odb $(LEAK_TOP_RELEASE_SPEF) $(LEAK_TILE_VIEWS)/bkr_tile.lef flow/leakage/hold_keep.tcl \
-  flow/leakage/leakage.tcl constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
-	$(call leak_run,hold_keep.tcl,$(LEAK_DIR)/bkr_top_hold_keep.log,LEAK_DB=$(TOP_ECO)/6_final.odb LEAK_SDC=constraints/bkr_top.func.sdc \
+  flow/leakage/leakage.tcl $(TOP_SDC_STEM).func.sdc constraints/bkr_top.common.sdc
+	$(call leak_run,hold_keep.tcl,$(LEAK_DIR)/bkr_top_hold_keep.log,LEAK_DB=$(TOP_ECO)/6_final.odb LEAK_SDC=$(TOP_SDC_STEM).func.sdc \
 	  LEAK_SPEF=$(LEAK_TOP_RELEASE_SPEF) LEAK_TILE_LIB=$(LEAK_TOP_TILE_LIB) LEAK_HOLD_KEEP=$(LEAK_HOLD_KEEP_TOP) LEAK_KEEP_OUT=$@)
 
 $(LEAK_TOP)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_FINAL_DEF) $(LEAK_TOP_RELEASE_SPEF) $(LEAK_TOP_HOLD_KEEP) \
-  $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_SCRIPTS) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc
+  $(LEAK_TILE_VIEWS)/bkr_tile.lef $(LEAK_TOP_SCRIPTS) $(TOP_SDC_STEM).func.sdc constraints/bkr_top.common.sdc
 	$(call leak_swap,bkr_top,$(TOP_ECO)/6_final.odb,$(LEAK_TOP_RELEASE_SPEF),$(LEAK_SETUP_MARGIN_TOP),$(LEAK_TOP),$(LEAK_TOP_TILE_LIB),0,$(LEAK_PORT_ALLOWANCE_TOP),$(LEAK_TOP_HOLD_KEEP),$(LEAK_BLOCK_PIN_SLACK_TOP))
 	$(call leak_extract,$(LEAK_TOP)/6_final.def,$(LEAK_TILE_VIEWS)/bkr_tile.lef,$(LEAK_TOP)/6_final.spef)
 
 $(LEAK_TOP_DEF): $(LEAK_TOP)/6_final.odb
 	cp $(LEAK_TOP)/6_final.def $@
-	cp $(LEAK_TOP)/6_final.v build/bkr_top/bkr_top.leak.v
-	cp $(LEAK_TOP)/6_final.spef build/bkr_top/bkr_top.leak.spef
+	cp $(LEAK_TOP)/6_final.v $(BUILD)/bkr_top/bkr_top.leak.v
+	cp $(LEAK_TOP)/6_final.spef $(BUILD)/bkr_top/bkr_top.leak.spef
 
 $(LEAK_TOP_GDS): $(LEAK_TOP)/6_final.odb $(LEAK_TILE_GDS)
-	mkdir -p build/bkr_top/flow/logs/asap7/bkr_top/leak build/bkr_top/flow/reports/asap7/bkr_top/leak
-	$(top_flow_make) FLOW_VARIANT=leak $(LEAK_FLOW_VT) ADDITIONAL_GDS=$(PROJECT_DIR)/$(LEAK_TILE_GDS) do-gds 2>&1 | tee build/bkr_top/leak_gds.log
+	mkdir -p $(BUILD)/bkr_top/flow/logs/asap7/bkr_top/leak $(BUILD)/bkr_top/flow/reports/asap7/bkr_top/leak
+	$(top_flow_make) FLOW_VARIANT=leak $(LEAK_FLOW_VT) ADDITIONAL_GDS=$(PROJECT_DIR)/$(LEAK_TILE_GDS) do-gds 2>&1 | tee $(BUILD)/bkr_top/leak_gds.log
 	cp $(LEAK_TOP)/6_final.gds $@
 
 $(LEAK_TOP_VIEWS)/bkr_top.lef: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF) flow/top/write_lef.tcl
 	mkdir -p $(LEAK_TOP_VIEWS)
 	VIEW_DB=$(LEAK_TOP)/6_final.odb VIEW_LEF=$@ $(call run_layout_script,flow/top/write_lef.tcl,$(LEAK_TOP_VIEWS)/write_lef.log)
-	cp build/bkr_top/bkr_top.leak.v build/bkr_top/bkr_top.leak.spef $(LEAK_TOP_VIEWS)/
+	cp $(BUILD)/bkr_top/bkr_top.leak.v $(BUILD)/bkr_top/bkr_top.leak.spef $(LEAK_TOP_VIEWS)/
 
 $(LEAK_DIR)/bkr_top_checks.txt: $(LEAK_TOP)/6_final.odb $(LEAK_TOP_DEF)
-	$(call leak_checks,bkr_top,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
+	$(call leak_checks,bkr_top,$(LEAK_TOP)/6_final.odb,$(BUILD)/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
 
 # Leakage by kind and flavour at TT, SS and FF, and the slack histogram at SS,
 # before and after the ECO, each in a session of its own: level, label,
@@ -155,7 +155,7 @@ $(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK
 	$(call leak_measure,bkr_tile,release,$(TILE_ECO)/6_final.odb,$(TILE_VIEWS)/bkr_tile_%C.spef,)
 	$(call leak_measure,bkr_tile,eco,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
 	$(call leak_measure,bkr_top,release,$(TOP_ECO)/6_final.odb,$(LEAK_TOP_RELEASE_SPEF),$(TILE_VIEWS)/bkr_tile_%C.lib)
-	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,build/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
+	$(call leak_measure,bkr_top,eco,$(LEAK_TOP)/6_final.odb,$(BUILD)/bkr_top/bkr_top.leak.spef,$(LEAK_TOP_TILE_LIB))
 	for run in bkr_tile_release bkr_tile_eco bkr_top_release bkr_top_eco; do for corner in TT SS FF; do \
 	  awk '/^leak: / { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' $(LEAK_DIR)/measure_$${run}_$$corner.log; \
 	done; done > $@.part
@@ -164,11 +164,11 @@ $(LEAK_DIR)/measure.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TOP)/6_final.odb $(LEAK
 
 # The tile's ECO netlist proved against the RTL with scan held off, as the
 # placed tile is (equiv-tile): a netlist without scan outputs, then the proof
-LEAK_TILE_CHECK_NETLIST := build/bkr_tile/bkr_tile.leak.noscan.v
+LEAK_TILE_CHECK_NETLIST := $(BUILD)/bkr_tile/bkr_tile.leak.noscan.v
 
 .PHONY: equiv-tile-leak
 equiv-tile-leak: $(LEAK_TILE_CHECK_NETLIST)
-	$(call check_equivalence,bkr_tile,build/bkr_tile/equivalence_leak,$(LEAK_TILE_CHECK_NETLIST),$(TILE_SYNTH)/stages,core_clk)
+	$(call check_equivalence,bkr_tile,$(BUILD)/bkr_tile/equivalence_leak,$(LEAK_TILE_CHECK_NETLIST),$(TILE_SYNTH)/stages,core_clk)
 
 $(LEAK_TILE_CHECK_NETLIST): $(LEAK_TILE)/6_final.odb flow/common/write_views.tcl
 	mkdir -p $(LEAK_DIR)
@@ -177,7 +177,7 @@ $(LEAK_TILE_CHECK_NETLIST): $(LEAK_TILE)/6_final.odb flow/common/write_views.tcl
 
 # The top's ECO netlist proved against the RTL in the same way, with the
 # tiles as black boxes compared at their pins. The top has two clocks.
-LEAK_TOP_CHECK_NETLIST := build/bkr_top/bkr_top.leak.noscan.v
+LEAK_TOP_CHECK_NETLIST := $(BUILD)/bkr_top/bkr_top.leak.noscan.v
 LEAK_TOP_EQUIV_CLOCKS := core_clk ring_clk
 # The proof of release 1.1 took about 10 s and a run with a planted fault
 # under a minute, so the budget leaves a wide margin. A run that hits it fails.
@@ -186,7 +186,7 @@ LEAK_TOP_EQUIV_THREADS ?= 6
 
 .PHONY: equiv-top-leak
 equiv-top-leak: $(LEAK_TOP_CHECK_NETLIST)
-	$(call check_equivalence,bkr_top,build/bkr_top/equivalence_leak,$(LEAK_TOP_CHECK_NETLIST),$(TOP_SYNTH)/stages, \
+	$(call check_equivalence,bkr_top,$(BUILD)/bkr_top/equivalence_leak,$(LEAK_TOP_CHECK_NETLIST),$(TOP_SYNTH)/stages, \
 	  $(LEAK_TOP_EQUIV_CLOCKS),bkr_tile,$(LEAK_TOP_EQUIV_WALL_S),$(LEAK_TOP_EQUIV_THREADS))
 
 $(LEAK_TOP_CHECK_NETLIST): $(LEAK_TOP)/6_final.odb flow/common/write_views.tcl
@@ -206,5 +206,5 @@ equiv-top-leak-fault: $(LEAK_TOP_CHECK_NETLIST)
 	sed 's/^ AND2x2_ASAP7_75t_R \\$(LEAK_TOP_FAULT_GATE) / OR2x2_ASAP7_75t_R \\$(LEAK_TOP_FAULT_GATE) /' \
 	  $(LEAK_TOP_CHECK_NETLIST) > $(LEAK_TOP_FAULT_NETLIST)
 	test $$(diff $(LEAK_TOP_CHECK_NETLIST) $(LEAK_TOP_FAULT_NETLIST) | grep -c '^>') -eq 1
-	$(call check_difference,bkr_top,build/bkr_top/equivalence_leak_fault,$(LEAK_TOP_FAULT_NETLIST),$(TOP_SYNTH)/stages, \
+	$(call check_difference,bkr_top,$(BUILD)/bkr_top/equivalence_leak_fault,$(LEAK_TOP_FAULT_NETLIST),$(TOP_SYNTH)/stages, \
 	  $(LEAK_TOP_EQUIV_CLOCKS),bkr_tile,$(LEAK_TOP_EQUIV_WALL_S),$(LEAK_TOP_EQUIV_THREADS))

@@ -7,9 +7,14 @@ export DESIGN_NAME = bkr_tile
 export DESIGN_NICKNAME = bkr_tile
 include $(PROJECT_DIR)/flow/common/asap7.mk
 
+# Build folder and constraints: the part's, unless the project's make gives
+# a speed grade's
+BUILD ?= build
+TILE_SDC_STEM ?= constraints/bkr_tile
+
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/bkr_tile/synth/bkr_tile.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/bkr_tile.flow.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/bkr_tile/synth/bkr_tile.v
+export SDC_FILE = $(PROJECT_DIR)/$(TILE_SDC_STEM).flow.sdc
 
 # Outline at 1:2 for 54% utilization after placement. Synthesis gives
 # 3,684 um2 of cells at ROWS = 10, and placement adds 16% (scan flops, port
@@ -50,6 +55,11 @@ export SCAN_CHAIN_CLOCKS = core_clk
 export SCAN_CHAIN_COUNTS = 7
 export SCAN_CHAIN_FIRST = 0
 export SCAN_CHAIN_MAX_LENGTH = 800
+
+# A speed grade's own placement settings
+ifneq ($(GRADE_FLOW_DIR),)
+include $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/tile.mk
+endif
 
 # Clock tree, routing and finishing. These settings and hooks sit in their
 # own folder, so that editing them leaves the placement standing.

@@ -7,12 +7,17 @@ export DESIGN_NAME = bkr_top
 export DESIGN_NICKNAME = bkr_top
 include $(PROJECT_DIR)/flow/common/asap7.mk
 
+# Build folder and constraints: the part's, unless the project's make gives
+# a speed grade's
+BUILD ?= build
+TOP_SDC_STEM ?= constraints/bkr_top
+
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/bkr_top/synth/bkr_top.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/bkr_top.flow.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/bkr_top/synth/bkr_top.v
+export SDC_FILE = $(PROJECT_DIR)/$(TOP_SDC_STEM).flow.sdc
 
 # Tiles as macros: the abstract and the Liberty of the placed tile
-export TILE_VIEWS ?= $(PROJECT_DIR)/build/bkr_tile/views
+export TILE_VIEWS ?= $(PROJECT_DIR)/$(BUILD)/bkr_tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/bkr_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/bkr_tile_SS.lib
 export SLOW_LIB_FILES += $(TILE_VIEWS)/bkr_tile_SS.lib
@@ -93,6 +98,11 @@ export SCAN_TREE_GROUP = 16
 
 # Setup repair after the resizer
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+
+# A speed grade's own placement settings
+ifneq ($(GRADE_FLOW_DIR),)
+include $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/top.mk
+endif
 
 # Clock tree, routing and finishing. These settings and hooks sit in their
 # own folder, so that editing them leaves the placement standing.

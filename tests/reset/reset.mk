@@ -2,10 +2,10 @@
 
 include tools/reset_sim.mk
 
-RESET_SIM_DIR ?= build/reset
+RESET_SIM_DIR ?= $(BUILD)/reset
 RESET_SEED ?= 1
 RESET_RTL_FILES ?= $(RTL_FILES)
-RESET_TOP_NETLIST ?= build/bkr_top/synth/bkr_top.v
+RESET_TOP_NETLIST ?= $(BUILD)/bkr_top/synth/bkr_top.v
 # What stands beside the top netlist for the tiles: their RTL, or a routed
 # tile netlist after the package
 RESET_NETLIST_RTL ?= $(filter-out rtl/bkr_top.sv,$(RESET_RTL_FILES))

@@ -4,9 +4,9 @@ include tools/scan_sim.mk
 
 SCAN_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SEED ?= 1
-SCAN_SIM_DIR ?= build/scan
-SCAN_TILE_NETLIST ?= build/bkr_tile/bkr_tile.place.v
-SCAN_TOP_NETLIST ?= build/bkr_top/bkr_top.place.v
+SCAN_SIM_DIR ?= $(BUILD)/scan
+SCAN_TILE_NETLIST ?= $(BUILD)/bkr_tile/bkr_tile.place.v
+SCAN_TOP_NETLIST ?= $(BUILD)/bkr_top/bkr_top.place.v
 
 # Trace the chains, simulate the shift and compare: folder, top, clocks, netlists
 define scan_shift

@@ -1,7 +1,7 @@
 # Tile settings after placement
 
 export TILE_ROUTE_DIR = $(PROJECT_DIR)/flow/tile/route
-export TILE_FLOW_SDC = $(PROJECT_DIR)/constraints/bkr_tile.flow.sdc
+export TILE_FLOW_SDC = $(PROJECT_DIR)/$(TILE_SDC_STEM).flow.sdc
 
 # Fence lifted, scan outputs buffered, and a clock tree of BUFx12-class
 # cells priced on M5
@@ -26,3 +26,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TILE_ROUTE_DIR)/global_route.tcl
 
 # Filler in every gap of the rows, joined to the supply
 export POST_FILLCELL_TCL = $(TILE_ROUTE_DIR)/fill.tcl
+
+# A speed grade's own settings after placement
+ifneq ($(GRADE_FLOW_DIR),)
+include $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/tile_route.mk
+endif

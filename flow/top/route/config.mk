@@ -12,7 +12,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 # Repair after the tree, against port delays taken from the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROUTE_DIR)/cts_repair.tcl
-export TOP_SDC = $(PROJECT_DIR)/constraints/bkr_top.flow.sdc
+export TOP_SDC = $(PROJECT_DIR)/$(TOP_SDC_STEM).flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 60
 
@@ -45,4 +45,9 @@ export ECO_ROUNDS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_ROUTE_DIR)/final.tcl
 
 # The tiles' layout goes into the top's GDS
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/bkr_tile/bkr_tile.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/$(BUILD)/bkr_tile/bkr_tile.gds
+
+# A speed grade's own settings after placement
+ifneq ($(GRADE_FLOW_DIR),)
+include $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/top_route.mk
+endif
