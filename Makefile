@@ -196,5 +196,6 @@ early-netlists: $(TILE_DEF) $(TOP_SYNTH)/bkr_top.v $(TILE_VIEWS)/bkr_tile.lef
 -include tests/forwarding/forwarding.mk
 -include tests/formal/formal.mk
 -include scripts/flat_timing.mk
+-include scripts/floorplan_fault.mk
 -include signoff.mk
 -include flow/handoff/handoff.mk

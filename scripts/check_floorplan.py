@@ -51,9 +51,33 @@ def read_config(path):
 
 def read_make_file(path, values):
     pattern = re.compile(r"^(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*([?:+]?=)\s*(.*)$")
+    active = []
     with open(path) as config:
         for line in config:
             line = line.split("#", 1)[0].strip()
+
+            # Follow ifeq, ifneq, ifdef and ifndef blocks
+            compare = re.match(r"^(ifeq|ifneq)\s*\(([^,]*),([^,]*)\)$", line)
+            defined = re.match(r"^(ifdef|ifndef)\s+(\w+)$", line)
+            if compare:
+                same = resolved(compare.group(2), values) == resolved(compare.group(3), values)
+                active.append(same == (compare.group(1) == "ifeq"))
+                continue
+            if defined:
+                known = bool(resolved(f"$({defined.group(2)})", values))
+                active.append(known == (defined.group(1) == "ifdef"))
+                continue
+            if line == "else" and active:
+                active[-1] = not active[-1]
+                continue
+            if line == "endif" and active:
+                active.pop()
+                continue
+            if re.match(r"^(if\w*|else|endif)\b", line):
+                sys.exit(f"check_floorplan: cannot read '{line}' in {path}")
+            if not all(active):
+                continue
+
             included = re.match(r"^-?include\s+(\S+)$", line)
             if included:
                 read_make_file(expand(included.group(1), values), values)
@@ -63,23 +87,33 @@ def read_make_file(path, values):
                 continue
             name, operator, value = match.groups()
             value = expand(value, values)
+            if operator == "?=" and name in os.environ and name not in values:
+                values[name] = os.environ[name]
             if operator == "?=" and name in values:
                 continue
             if operator == "+=" and name in values:
                 values[name] = values[name] + " " + value
             else:
                 values[name] = value
+    if active:
+        sys.exit(f"check_floorplan: {path} ends inside a conditional")
 
 
 def expand(text, values):
+    """Make's expansion, with the environment for names the files leave unset."""
     for _ in range(5):
-        new = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)), text)
+        new = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), os.environ.get(m.group(1), m.group(0))), text)
         new = re.sub(r"\$\(abspath ([^()]*)\)", lambda m: os.path.abspath(m.group(1).strip()), new)
         new = re.sub(r"\$\(dir ([^()]*)\)", lambda m: os.path.dirname(m.group(1).strip()) + "/", new)
         if new == text:
             break
         text = new
     return text
+
+
+def resolved(text, values):
+    """An expanded condition operand, in which an unset name is empty as in make."""
+    return re.sub(r"\$\(\w+\)", "", expand(text.strip(), values))
 
 
 # LEF
@@ -153,6 +187,7 @@ def read_def(path):
         x, y, orient, count_x, count_y, step_x, step_y = match.groups()
         rows.append((int(x), int(y), orient, int(count_x) * int(step_x) if int(step_x) else 0))
     sections = def_sections(text)
+    declared = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
 
     components = {}
     for statement in statements(sections.get("COMPONENTS", "")):
@@ -209,6 +244,7 @@ def read_def(path):
         groups[unescape(words[0])] = {"members": members, "region": unescape(region.group(1)) if region else None}
 
     return {"design": design, "units": units, "die": die, "rows": rows, "components": components,
+            "declared_components": int(declared.group(1)) if declared else None,
             "pins": pins, "nets": nets, "regions": regions, "groups": groups,
             "special_layers": special_layers, "signal_layers": signal_layers}
 
@@ -434,16 +470,43 @@ def check_units(report, layout, config, rf_box):
                 "tap unit columns at x {}".format(*order, ", ".join(f"{x:.1f}" for x, _ in columns)))
 
 
-def check_threshold(report, layout):
+def check_threshold(report, layout, macros):
+    """SLVT share among logic cells, ties included as in the placed cell count."""
+    components = layout["components"]
+    declared = layout["declared_components"]
+    if declared is None:
+        report.item("threshold", False, "no COMPONENTS section in the DEF")
+        return
+    if not components or declared != len(components):
+        report.item("threshold", False, f"{len(components)} components read, the DEF declares {declared}")
+        return
+
+    # Sort instances into logic cells by flavour, physical cells and tiles
     counts = defaultdict(int)
-    for component in layout["components"].values():
-        flavour = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", component["master"])
-        if flavour:
+    physical = blocks = 0
+    unknown = []
+    for name, component in components.items():
+        master = component["master"]
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", master)
+        if master.startswith(PHYSICAL_ONLY):
+            physical += 1
+        elif flavour:
             counts[flavour.group(1)] += 1
+        elif macros.get(master, {}).get("class") == "BLOCK":
+            blocks += 1
+        else:
+            unknown.append(f"{name} ({master})")
+
+    # Compare the share with the limit
     total = sum(counts.values())
-    share = counts["SL"] / max(total, 1)
-    report.item("threshold", share <= MAX_SLVT,
-                f"SLVT {100 * share:.1f}% of {total} cells (LVT {counts['L']}, SLVT {counts['SL']}, RVT {counts['R']}), at most {100 * MAX_SLVT:.0f}%")
+    share = counts["SL"] / total if total else 1.0
+    passed = total > 0 and not unknown and share <= MAX_SLVT
+    flavours = f"LVT {counts['L']:,}, RVT {counts['R']:,}" + (f", SRAM {counts['SRAM']:,}" if counts["SRAM"] else "")
+    left_out = f"{physical:,} taps, fill and decap" + (f" and {blocks} hardened tiles" if blocks else "")
+    report.item("threshold", passed,
+                f"SLVT {counts['SL']:,} of {total:,} logic cells ({100 * share:.1f}%, at most {100 * MAX_SLVT:.0f}%), "
+                f"{flavours}; {left_out} left out"
+                + (f"; {len(unknown)} instance(s) of unknown masters, such as {unknown[0]}" if unknown else ""))
 
 
 def check_pins(report, layout, level):
@@ -689,7 +752,7 @@ def main():
     if level == "bkr_tile":
         rf_box = check_fence(report, layout, macros, config)
         check_units(report, layout, config, rf_box)
-    check_threshold(report, layout)
+    check_threshold(report, layout, macros)
     check_pins(report, layout, level)
     check_orientation(report, layout, macros, level)
     check_layers(report, layout, layers, config, level)
