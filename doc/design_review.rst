@@ -246,3 +246,215 @@ runs named below pass at both levels.
      - minor
      - The table is brought to the release rebuild.
      - The plan's figures table.
+
+Speed grade of 1.15 GHz
+-----------------------
+
+The section *Speed grade of 1.15 GHz* of the implementation plan and the
+grade's locked limits were read before the grade's build, in the same way as
+above. Each row is a failing case that the reading showed, with its fix. The
+runs that cover the rows will be recorded in the grade's run record, so all
+of them are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 37 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The tap stream budget scaled with the period. Limits that kept the
+       part's share of the period gave the constraints 564 ps of outside
+       delay at 869 ps. The 610 ps is the fetcher's SRAM read and the wire
+       across the ISP, which a faster clock does not shorten, so the block
+       has 231 ps inside and not 277 ps, and sign-off would have hidden
+       46 ps. The pixel port's budget was scaled to about 347 ps with no
+       more basis.
+     - serious
+     - Both budgets stay 610 ps and 375 ps each way in the grade's limits.
+     - The grade's top sign-off, timing of the tap and pixel ports
+       (planned).
+   * - G2
+     - The floorplan check counted taps and fill in the SLVT share. It
+       divided the SLVT instances, taps and fill among them, by every
+       component, 62,115 in the routed tile, of which 28,693 are logic cells
+       and 33,422 taps, fill and decap. A grade tile with 40% of its logic
+       cells in SLVT would read 22.4% and pass.
+     - serious
+     - The share is counted among the logic cells, with taps, fill and decap
+       left out.
+     - ``make check-floorplan-slvt-fault``, which must see the floorplan
+       check fail on its SLVT line alone on a copy of the routed tile with
+       35% of its logic cells in SLVT, and the grade's floorplan check
+       (planned).
+   * - G3
+     - The outline has almost no room for sizing. The tile's die is at 99%
+       of its 8,400 um2 limit, and its routed cells and taps fill 58.2% of
+       the rows, about 64 um2 (1.4%) below the floorplan check's ceiling of
+       59%. The release's repair from placement to routing took 284 um2.
+       The reading gave 106 um2, because it took the cell area without the
+       41 um2 of taps, which the check counts.
+     - serious
+     - No change to the limits, because the grade keeps the outline of its
+       slot. Swaps to SLVT, which keep the footprint, come first and sizing
+       second, and a grade that cannot close within the outline is reported
+       with its cause.
+     - The grade's floorplan check of the routed tile and the die area in
+       the grade's sign-off of both levels (planned).
+   * - G4
+     - The update loop's cells were summed as 495 ps, but the plan's own
+       table gives 496 ps, 521 ps with the derate, and 320 ps for wire and
+       skew at 869 ps.
+     - minor
+     - Corrected in the plan, at 941 ps as well (392 ps for wire).
+     - The grade's tile sign-off timing (planned).
+   * - G5
+     - The ring ready signals had no bound in the locked limits.
+       ``ring_in_ready`` is an output and ``ring_out_ready`` an input, and
+       the part's configurations bound them, but the limits did not.
+     - minor
+     - The grade's limits give both ring interfaces 2.5 ns each way.
+     - The grade's top sign-off timing of the ring ports (planned).
+
+The same reading found these parts of the grade's plan sound:
+
+- the rounding, and the shortfalls of 34 ps in the tile and 48 ps at the top
+- the broadcast hop, about 465 of 841 ps
+- the credit return
+- the drain bus, about 315 ps of wire
+- the configuration wires
+- scan in func and in shift
+- the window of the port registers, 43 ps at 5% of the period
+- IR drop scaled by frequency, about 0.28% in the tile and 0.76% at the top
+- the SLVT share by logic count, which reaches about 20% in the tile if
+  every cell under 72 ps of slack moves to SLVT
+- hold at FF
+
+Second reading
+~~~~~~~~~~~~~~
+
+A second, independent reading, given only the requirements and the grade's
+plan, reports here only the faults that it shows with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 37 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The plan showed the release's SLVT count (every SLVT instance, taps
+       and fill among them, over every component) and never said that the
+       check now counts otherwise. Under that count the tile would first
+       read 28% at 52% of its logic cells and the top at 67%, so a real
+       violation would pass the only check of the limit. The plan also gave
+       the placed top as 11.9% in one place and 13.3% in another, both from
+       the old count.
+     - serious
+     - The plan says that the floorplan check counts SLVT logic cells among
+       logic cells, as the sign-off's placed cell count does, with taps,
+       fill, decap and the hardened tiles left out, and fails above 28%. It
+       gives the new readings, routed 2,319 of 28,693 (8.1%) in the tile
+       and 5,844 of 37,589 (15.5%) at the top, placed 3,171 of 26,189
+       (12.1%) and 4,453 of 31,521 (14.1%), and one placed figure for each
+       level. The check prints both counts of each level.
+     - ``make check-floorplan-slvt-fault``, which fails a copy of the routed
+       tile at 35.0% of its logic cells on its SLVT line alone (the old
+       count read 20.1% and passed). ``make check-floorplan-tile`` and
+       ``make check-floorplan-top`` on the release layouts, and the grade's
+       floorplan checks (planned).
+   * - P2
+     - The update loop's table takes 1.5 fF on every net and 20 fF on the
+       carry, but the select bit drives 72 bits (about 36 fF), the carry 74
+       pins (29 fF) and a result bit the write select of 20 entries
+       (7.6 fF). With a BUFx6f after the select flop these cost about 51, 7
+       and 30 ps more, 92 ps with the derate, which leaves about 228 ps for
+       wire and skew at 869 ps, not 320 ps (about 300 ps at 941 ps).
+     - minor
+     - The recomputation agrees with the kit's tables. The plan names the
+       table's loads and its limits, gives 228 ps beside the table's 320 ps
+       and plans the grade with 228 ps. No figure is measured for it, and
+       the grade's tile timing is the measure.
+     - The grade's tile sign-off timing, with the loop's routed slack in the
+       grade's run record (planned).
+   * - P3
+     - The ``tap_ready`` path took 48 ps for the SDFHx1's clock to output,
+       where the plan uses 61 ps for the same cell elsewhere, and summed
+       48 + 25 + 33 as 107. With 61 ps the path is
+       (61 + 25 + 33) x 1.05 = 125 ps, which leaves 231 - 43 - 125 = 63 ps
+       for the wire at 869 ps (about 90 um) and 131 ps at 941 ps, not 76 and
+       144 ps.
+     - minor
+     - Corrected in the plan at both periods and in the figures table. The
+       flop must sit within about 90 um of the pin in the grade.
+     - The grade's top sign-off, timing of ``tap_ready`` (planned).
+   * - P4
+     - The plan says that the top's share of the half split is rounded up,
+       but it is 470 ps of 941 ps and 435 ps of 869 ps. The top's scan share
+       was taken with the tile's share at 941 ps (370 ps) and with the top's
+       at 869 ps (334 ps), where the same formula gives 335 ps.
+     - minor
+     - The plan says that each share is half the period within half a
+       picosecond, 470 and 435 ps as the constraints set them, and takes the
+       top's scan share as the period less 100 ps and the tile's share
+       (941 - 100 - 471 = 370 ps, 869 - 100 - 434 = 335 ps). The reading's
+       fix of giving the top 471 ps at 941 ps is not taken, because it would
+       change the part's constraints, which must rebuild byte for byte, for
+       half a picosecond.
+     - The grade's constraints (435 ps) and flat timing of the tile chains
+       in func (planned).
+   * - P5
+     - The grade's section said that the reload loop stays 12 cycles long
+       beside 1,663 cycles per 1,000 pixels, which is 266 cycles a block, but
+       the bench fits the design to a 13-cycle loop.
+     - minor
+     - The plan gives 13 cycles, one more than the count in *Reload loop*,
+       and keeps 1,663 cycles per 1,000 pixels, because the RTL does not
+       change. The reading's search for the extra register is not needed for
+       the grade, which adds no stage.
+     - Bench run ``workload`` (1,663 cycles per 1,000 pixels) and the bench's
+       fit of the loop, 13 cycles.
+   * - P6
+     - The top's 540 ps were set against the 465 ps of the broadcast hop from
+       the west register to pair 7, which stays inside the top, has the
+       whole 841 ps and crosses no tile pin, so the 75 ps left meant
+       nothing. The drain bus takes about 352 ps of the 540 ps and an
+       unregistered drain request to pair 0 about 395 ps.
+     - minor
+     - The plan drops the 75 ps and lists the hops through the tile pins
+       with release 1.0's register positions: the drain bus 352 ps (about
+       190 ps left), the spine and request registers to the pins about
+       167 ps, the credit about 234 ps and the reset about 200 ps. The drain
+       request is registered at each pair, not driven from the east half,
+       but its pair registers have no guide, so the plan keeps 395 ps
+       (145 ps left) as the bound for pair 0's register left in the east
+       half.
+     - The grade's top sign-off timing through the tile pins, with the
+       routed figures in the grade's run record (planned).
+   * - P7
+     - The plan gave the spine rows as 562 x 39.96 um. The east block's guide
+       ends 4 um short of the rows at 590.9 um, so the rows are about
+       593.8 um long, which the reading took to give 23,730 um2 of rows and
+       about 3,730 um2 of room at 40%.
+     - minor
+     - The row length holds, but 23,730 um2 does not. The spine's 140 rows
+       run the core's width from x = 1.08 to 594.92 um and stop 1.08 um
+       short of the tiles on either side, so they cover 593.84 x 37.8 um,
+       22,447 um2, as the floorplan check and the top's placement report
+       give. The plan gives that breakdown and sizes the spine from it
+       (31.9 um of rows, a spine of 34.0 um). The total, the 23.4% and 26%
+       and the 3,200 um2 of room rest on 22,447 um2 and stand.
+     - The floorplan check of the placed and routed top (22,447 um2 of
+       rows) and the grade's placement report of the top.
+
+The second reading found these parts of the grade's plan sound: the tile and
+top pins, the spine broadcast and credit return, the drain bus, the
+configuration and scan budgets, ``tile_column``, the tap stream, pixel and
+ring ports, the clock crossings, the corners, the SLVT arithmetic, IR drop,
+the outline, the release shortfalls and the throughput in cycles.

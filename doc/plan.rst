@@ -115,15 +115,23 @@ Cell delays below are the kit's LVT cells at SS with 1.5 fF on each net,
    rule select (AO22x1)                                     40
    write select of the entry, four ports (AO22x1, OR2x2)    70
    setup (SDFHx1)                                           20
-   total, twelve cells after the flop                      495 ps
-   with the 5% late derate                                 519 ps
+   total, twelve cells after the flop                      496 ps
+   with the 5% late derate                                 521 ps
    941 - 28 ps of setup uncertainty                        913 ps
-   left for wire                                           394 ps
+   left for wire                                           392 ps
 
 The 20-bit colour sums take five prefix levels but skip the fan-out buffers,
-and come to 477 ps. The 394 ps left covers the wires inside the fenced
-register file. The placed tile meets the period with 21.8 ps of slack, and its
-worst path is not in the update loop (see Placed timing).
+and come to 477 ps. The 392 ps left covers the wires inside the fenced
+register file. The placed tile meets the period with 21.8 ps of slack, and
+its worst path is not in the update loop (see Placed timing).
+
+The table is an estimate, and it holds only for the loads named above. Three
+nets of the loop carry more. Each bit of the registered select drives the
+select pins of 72 bits (about 36 fF), the carry drives 74 AO22x1 pins (about
+29 fF of pins alone), and each result bit drives the write select of 20
+entries (about 7.6 fF). With a BUFx6f after the select flop, the kit's
+tables give about 51, 7 and 30 ps more for these three nets, 88 ps, or 92 ps
+with the derate. That leaves about 300 ps for wire rather than 392 ps.
 
 Drain
 ~~~~~
@@ -398,10 +406,13 @@ Threshold voltage
 -----------------
 
 LVT is the primary flavour, for flops and clock buffers too. SLVT may be used
-where repair needs it, on at most 28% of each level's own cells, counted
-separately for a tile and for the top's own logic. The placed tile has 11.5%
-SLVT cells and the top's own logic 11.9% (``make check-floorplan-tile``,
-``make check-floorplan-top``).
+where repair needs it, on at most 28% of each level's logic cells, counted
+separately for a tile and for the top's own logic. The floorplan check
+(``make check-floorplan-tile``, ``make check-floorplan-top``) counts SLVT
+logic cells among logic cells, as the sign-off's placed cell count does,
+with taps, fill, decap and the hardened tiles left out of both counts, and
+fails above 28%. The placed tile has 3,171 SLVT cells of 26,189 (12.1%) and
+the top's own logic 4,453 of 31,521 (14.1%).
 
 Port budgets
 ------------
@@ -486,11 +497,11 @@ leaves 100 ps for the outside.
 
    941 - 610 - 28                                 303 ps from the mean clock arrival
    register up to 5% of the period late           -47
-   clock to output (SDFHx1)             48
+   clock to output (SDFHx1)             61
    reset gate (AND2x2)                  25
    port buffer (BUFx4) into 4 fF        33
-   path of 107 ps with the 5% late derate        -112
-   left for the wire from the flop to the pin     144 ps
+   path of 119 ps with the 5% late derate        -125
+   left for the wire from the flop to the pin     131 ps
 
 The tap inputs keep 303 - 47 = 256 ps for the input buffer, the wire and the
 setup of the first flop, so that flop sits at the pins too.
@@ -557,7 +568,10 @@ Top outline and spine
 
 The column pitch of 73.008 um is 169 steps of 0.432 um, the smallest step that
 keeps a tile's M3 and M5 pins on the top's tracks in both orientations, so the
-channel of 8 um comes out at 7.938 um. The spine is 148 rows of 0.27 um.
+channel of 8 um comes out at 7.938 um. The spine is 148 rows of 0.27 um
+high. Its cells have 140 rows from x = 1.08 to 594.92 um, the width of the
+core, which stop 1.08 um short of the tiles on either side, so the spine has
+22,447 um2 of rows (593.84 x 37.8 um).
 
 The spine's height comes from two counts, the horizontal tracks that the long
 wires need along it and the rows that the top's own cells need. The long wires
@@ -581,14 +595,15 @@ pins:
    long wires on at most half the tracks                     669 / 0.5 / 36.5 = 36.7 um
 
 The other half stays for the spine's own logic and the ways down to the tile
-pins. The top's own logic came out at 26,087 cells and 4,109 um2 at
-synthesis of the frozen RTL (26,285 at the first synthesis), and the routed top of the 28 um spine held 52,825 cells and
-7,571 um2. At the 40% that leaves room for the repair after routing, that
-asks for 18,900 um2 of rows, or 33.7 um over the 562 um of spine rows. Both
-counts ask for 34 to 37 um, and the spine is 40 um, which takes the long
-wires to 46% of the horizontal tracks (with these pin sides a spine of 28 um
-would be at 65%, and with every scan pin on the east edge it was at 72%) and
-keeps room for growth within the die goal.
+pins. The top's own logic came out at 26,087 cells and 4,109 um2 at synthesis
+of the frozen RTL (26,285 at the first synthesis), and the routed top of the
+28 um spine held 52,825 cells and 7,571 um2. At the 40% that leaves room for
+the repair after routing, that asks for 18,900 um2 of rows, or 31.9 um of rows
+over their 593.84 um length, which is a spine of 34.0 um with the 1.08 um kept
+from the tiles on either side. Both counts ask for 34 to 37 um, and the spine
+is 40 um, which takes the long wires to 46% of the horizontal tracks (with
+these pin sides a spine of 28 um would be at 65%, and with every scan pin on
+the east edge it was at 72%) and keeps room for growth within the die goal.
 
 .. code-block:: text
 
@@ -670,14 +685,15 @@ Placed tile                                26,189 cells, 1,400 taps, 54.6%     `
 Placed top's own logic                     31,521 cells, 5,158 um2, 23.4%      ``make place-top``, spine of 40 um
 Placed design                              450,545 cells, 24,313 taps          sixteen tiles and the top
 Setup slack, placed, ideal clocks          tile +21.8 ps, top +61.4 ps         ``make place-tile``, ``make place-top``
-SLVT share, placed                         tile 11.5%, top 13.3%               ``make check-floorplan-tile``, ``check-floorplan-top`` in the rebuild
+SLVT share, placed                         tile 12.1%, top 14.1% of logic      ``make check-floorplan-tile``, ``check-floorplan-top`` in the rebuild
+                                           cells
 Scan chain lengths                         678, 700 or 701, 341                ``make place-tile``, ``make place-top``
 Throughput at maximum blur                 1,663 cycles per 1,000 pixels       bench run ``workload``
 Throughput, model                          1,631 cycles per 1,000 pixels       reference model test
 Clock insertion at SS                      about 500 ps                        routed top, from the port to its registers
 Wire delay on M6                           70 ps per 100 um                    estimate
-Update loop, cells only                    495 ps                              estimate
-Wire left on the ``tap_ready`` path        144 ps                              estimate
+Update loop, cells only                    496 ps                              estimate
+Wire left on the ``tap_ready`` path        131 ps (63 ps at 869 ps)            estimate
 Routed tile                                4,606 um2 of cells and taps, 58.2%  ``make check-floorplan-tile-final``, run record *Rebuild of the release*
 Tile setup and hold, signed off            +27.4 ps at SS, +9.2 ps at FF       run 42, run record *Leakage ECO of release 1.1*
                                            (release 1.0: +38.3, +9.3 ps)
@@ -749,6 +765,399 @@ Tile                     66.6       32.0       540.7      270.9      39.1       
 Top's own cells          99.4       28.8       771.8      274.6      59.1       16.4
 Whole block              1,164.6    541.2      9,423.3    4,609.0    684.1      322.1
 =======================  =========  =========  =========  =========  =========  =========
+
+Speed grade of 1.15 GHz
+-----------------------
+
+A second part runs the core at 1.15 GHz, a period of 869 ps at SS (0.63 V,
+100 C) with OCV, and closes hold at FF as before. It is the frozen RTL at
+``ROWS = 10`` with the same function, levels, instance names, modes, clocks
+and ports, hardened a second time for the shorter period. It takes the same
+slot of the SoC floorplan, so it keeps the part's outline. The 1.0625 GHz
+releases stay as they are and must still rebuild byte for byte.
+
+=====================================  ===================================  ==========================
+Figure                                 1.0625 GHz part                      1.15 GHz grade
+=====================================  ===================================  ==========================
+Sign-off configurations                ``bkr_tile``, ``bkr_top``, and the   ``bkr_tile_1150``,
+                                       ECOs ``bkr_tile_leak``,              ``bkr_top_1150``
+                                       ``bkr_top_leak``
+core_clk, func                         941 ps                               869 ps
+core_clk and ring_clk, shift           10 ns                                same
+ring_clk, func                         5 ns                                 same
+Uncertainty, setup / hold              core 28 / 8 ps, ring 150 / 8 ps      same
+Tap stream, each way                   610 ps                               same
+Pixel port, each way                   375 ps                               same
+Ring ports, ready signals included     2.5 ns each way                      same
+Die, tile / top                        at most 8,400 / 180,000 um2          same outline
+Tile utilization, placed               54%                                  same
+Channels between tiles                 at most 12 um                        same
+SLVT                                   at most 28% of each level's logic    same
+                                       cells
+Signal layers, tile / top              M5 / M7                              same
+Static IR drop, tile / top             1.0% / 2.0%                          same
+=====================================  ===================================  ==========================
+
+The port budgets are delays outside the block: the fetcher's SRAM read and
+the wire across the ISP for the tap stream, and the abutting stage for the
+pixel port. A faster clock does not shorten them, so they stay at 610 and
+375 ps, and the block's side of each port loses the whole 72 ps.
+
+Release 1.0 signed off with +38.3 ps of setup in the tile, +24.5 ps at the
+top and +31.1 ps in flat timing (runs 34 and 35, run record *Rebuild of the
+release*). The same layouts timed at 869 ps would miss by 33.7, 47.5 and
+40.9 ps, so the grade needs about 34 ps more in the tile, 48 ps more at the
+top and 41 ps more across the levels. The shortfalls are taken from release
+1.0, because the leakage ECO of release 1.1 gave slack away for leakage.
+
+Budgets at 869 ps
+~~~~~~~~~~~~~~~~~
+
+The update loop keeps the cells of *Update loop*. The table there gives
+521 ps with the 5% late derate, and the loads of its select, carry and
+result nets add about 92 ps:
+
+.. code-block:: text
+
+                                                     table    with the loads
+   cells after the flop, with the 5% late derate     521 ps   613 ps
+   869 - 28 ps of setup uncertainty                  841 ps   841 ps
+   left for wire and skew                            320 ps   228 ps
+   at 941 ps                                         392 ps   300 ps
+
+The grade plans with the smaller figure, so the wires inside the fenced
+register file and the clock skew must fit in about 228 ps. Both figures are
+estimates from the kit's tables without wire. The grade's tile timing is the
+measure, and the grade's run record gives the loop's routed slack.
+
+Port budgets count from the mean clock arrival at the registers, as in the
+part, and the sign-off's clock check keeps every port register within 5% of
+the period, now 43 ps, of that mean. In the rebuilt release these
+registers lay within 10 ps in the tile and 13 ps at the top (run record
+*Rebuild of the release*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, after uncertainty
+     - At 941 ps
+   * - tap_valid, tap_data
+     - core_clk
+     - 610 ps
+     - 231 ps
+     - 303 ps
+   * - tap_ready
+     - core_clk
+     - 610 ps
+     - 231 ps
+     - 303 ps
+   * - pix_valid, pix_data, pix_ready
+     - core_clk
+     - 375 ps
+     - 466 ps
+     - 538 ps
+   * - ring_in_*, ring_out_*
+     - ring_clk
+     - 2.5 ns
+     - 2.35 ns
+     - same
+   * - scan_in, scan_out
+     - clock of the chain
+     - 4 ns in shift, 100 ps in func
+     - 5.97 ns in shift, 741 ps in func (core chains)
+     - 813 ps in func
+   * - tile bcast_*, drain_*, core_rst_n
+     - core_clk
+     - 540 ps in the top
+     - 301 ps in the tile
+     - 612 and 301 ps
+   * - tile cfg_*, tile_column, scan_in, scan_out
+     - core_clk
+     - 435 ps in the top
+     - 406 ps in the tile
+     - 470 and 443 ps
+
+The tap inputs keep 231 - 43 = 188 ps (256 ps at 941 ps) for the input
+buffer, the wire and the setup of the first flop, which therefore stays at
+the west pins. ``tap_ready`` keeps its flop at the west pins too:
+
+.. code-block:: text
+
+   869 - 610 - 28                                 231 ps from the mean clock arrival
+   register up to 5% of the period late           -43
+   path of 119 ps with the 5% late derate        -125
+   left for the wire from the flop to the pin      63 ps    (131 ps at 941 ps)
+
+The path is the one of *Port budgets*, 61 ps from the clock to the output of
+the SDFHx1, 25 ps for the reset gate and 33 ps for the port buffer. At 70 ps
+per 100 um, 63 ps is about 90 um of wire, so the flop must sit within about
+90 um of the pin. The pixel port has 869 - 375 - 28 = 466 ps, of which
+423 ps are left after the 43 ps window for the flops at the east pins and
+their wires.
+
+Broadcast, credit and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast and the credit return keep their two register stages each, and
+the RTL does not change, so the reload loop keeps the 13 cycles that the bench
+fits to the design (one more than the count in *Reload loop*, see
+Verification). The throughput in cycles is the part's, 1,663 cycles per 1,000
+pixels in bench run ``workload`` against 2,000. The longest broadcast hop is
+the 515 um from the west register to the spine register of pair 7, about
+360 ps of wire (*Broadcast and credit wires*). With the register's 61 ps and
+the setup's 20 ps from *Update loop*, and the derate, it takes
+(61 + 360 + 20) x 1.05, about 465 ps of the 841 ps, which leaves about 375 ps.
+The credit return crosses the same distance the other way, so the AND of the
+sixteen credit counts has about the same 375 ps.
+
+The drain bus runs about 450 um from pair 0 to the drain register, about
+315 ps of wire with its OR gates as the repeaters (*Port budgets*). With the
+drain register's setup and the derate it takes about 350 ps of the top's
+540 ps share of the tile's spine ports.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's path behind a spine port (port buffer, short wire, flop) does not
+shorten with the period, so the tile keeps the part's 329 ps and the top's
+hop gets the rest. The static inputs and the tile's scan ports carry no
+register at the tile pin, so the period is again split in half between the
+two levels. The top's share, the outside delay in the constraints, is half
+the period within half a picosecond, 470 ps of 941 ps in the part and 435 ps
+of 869 ps in the grade, and the tile keeps the rest:
+
+============================  ======  ===============  ===========  =====================
+Tile ports                    Period  Top (outside)    Tile         Tile after uncertainty
+============================  ======  ===============  ===========  =====================
+bcast_*, drain_*, core_rst_n  941 ps  612 ps (65%)     329 ps       301 ps
+bcast_*, drain_*, core_rst_n  869 ps  540 ps (62%)     329 ps       301 ps
+cfg_*, tile_column, scan      941 ps  470 ps           471 ps       443 ps
+cfg_*, tile_column, scan      869 ps  435 ps           434 ps       406 ps
+============================  ======  ===============  ===========  =====================
+
+The top's 540 ps cover the hops that cross a tile pin. The broadcast hop of
+about 465 ps from the west register to pair 7 stays inside the top and has
+the whole 841 ps. The estimates below place the registers where release
+1.0's routed top has them, measure the lengths along the spine, and take
+70 ps per 100 um of wire, 61 ps from the clock to the output of a top
+register, 20 ps of setup and the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Length
+     - Top's share
+     - Left of 540 ps
+   * - Drain bus, tile pin to the drain register
+     - about 450 um from pair 0
+     - (315 + 20) x 1.05 = 352 ps
+     - about 190 ps
+   * - Drain request, pair register to the tile pin
+     - up to about 140 um (pair 7's register at x = 447 um), and up to about
+       450 um if pair 0's register stays in the east half
+     - (61 + 98) x 1.05 = 167 ps, and at most (61 + 315) x 1.05 = 395 ps
+     - about 375 ps, and at least 145 ps
+   * - Broadcast, spine register to the tile pin
+     - up to about 140 um (pair 7's registers at x = 445 to 454 um)
+     - (61 + 98) x 1.05 = 167 ps
+     - about 375 ps
+   * - Credit, tile pin to the credit register
+     - up to about 290 um (registers at x = 322 to 353 um)
+     - (203 + 20) x 1.05 = 234 ps
+     - about 305 ps
+   * - Reset, pair register to the tile pin
+     - up to about 185 um
+     - (61 + 130) x 1.05 = 200 ps
+     - about 340 ps
+
+The drain bus takes the most. The pair registers of the drain request have no
+guide, so a request register placed in the east half would leave pair 0 only
+about 145 ps. The grade's run record gives the routed figures. At the top
+every path through a tile's pins is timed on the tile's view against the whole
+period, so it loses the whole 72 ps there. In the tile the split moves the
+loss away from the ports. On release 1.0's routed tile every path had at least
++38.3 ps. A spine port's path keeps its slack, because its share stays 329 ps,
+and a static input's path loses 37 ps and keeps at least +1.3 ps. Only the
+paths between the tile's own registers lose the whole 72 ps.
+
+Configuration and scan paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers in the middle of the spine (x = 278 to 318 um)
+drive ``cfg_*`` of pairs 0 and 7 over up to about 310 um, about the 314 um
+of tile 7's scan path, which the plan puts at about 220 ps. That leaves
+about 215 ps of the top's 435 ps. The top ties ``tile_column`` to constants,
+so only the tile's paths from it count. The placed tile's worst paths start
+there with +21.8 ps at 941 ps (*Placed timing*). With 37 ps less, the same
+placement would read about -15 ps, and the grade's placement must win it
+back.
+
+The top's share of a tile chain in func is the period less the 100 ps
+outside the top and the tile's share, 869 - 100 - 434 = 335 ps
+(941 - 100 - 471 = 370 ps at 941 ps). Tile 7 takes about 220 ps of it, which
+leaves about 115 ps. Shift keeps its 10 ns period and budgets. ``scan_en``
+stays static in func, and the layout flow times it with 100 ps outside as
+before, which leaves 741 ps for its tree of about 500 ps.
+
+Hold at FF
+~~~~~~~~~~
+
+The period does not enter hold, and the hold uncertainty stays 8 ps. Release
+1.0 held +9.3 ps in the tile, +5.5 ps at the top and +6.9 ps in flat timing
+at FF (run record *Rebuild of the release*), which is where the grade starts.
+SLVT cells and upsized cells shorten the early paths as well, so the grade's
+repairs keep the part's hold margins, and hold at FF must be met at both
+levels and in flat timing. The grade's run record gives the figures.
+
+SLVT share
+~~~~~~~~~~
+
+The share is counted among each level's logic cells, with taps, fill and
+decap left out. At the routed cell counts of the release (run record
+*Leakage ECO of release 1.1*, section *SLVT share*), 28% allows:
+
+=====  ===========  =======================  ==============  =====
+Level  Logic cells  SLVT in release 1.0      At most (28%)   Room
+=====  ===========  =======================  ==============  =====
+Tile   28,693       2,319 (8.1%)             8,034           5,715
+Top    37,589       5,844 (15.5%)            10,524          4,680
+=====  ===========  =======================  ==============  =====
+
+The floorplan check (``make check-floorplan-tile``, ``make
+check-floorplan-top``) counts the share as the sign-off's placed cell count
+does. It divides the SLVT logic cells by the logic cells of
+the level, leaves taps, fill, decap and the hardened tiles out of both
+counts, prints both counts, and fails above 28%:
+
+=====  ===========================  ===========================
+Level  Release 1.0, placed          Release 1.0, routed
+=====  ===========================  ===========================
+Tile   3,171 of 26,189 (12.1%)      2,319 of 28,693 (8.1%)
+Top    4,453 of 31,521 (14.1%)      5,844 of 37,589 (15.5%)
+=====  ===========================  ===========================
+
+The release's check divided every SLVT instance, taps and fill among them,
+by every component (62,115 in the tile, 121,631 at the top), and read 7.7%
+and 12.0% for the routed layouts. ``make check-floorplan-slvt-fault`` swaps
+LVT cells of the routed tile to SLVT up to 35.0% of its logic cells, and
+passes only when the check fails that copy on its SLVT line alone. The old
+count read the same copy as 20.1% and passed it.
+
+A cell whose worst path had less than 72 ps of slack at 941 ps is on a path
+that fails at 869 ps. In release 1.0 that was about 3,300 cells of the tile
+and about 4,100 of the top (run record *Leakage ECO of release 1.1*, section
+*Slack*, the 50 to 75 ps band taken pro rata). With the cells already in SLVT
+that is at most about 5,600 cells (20%) in the tile and 9,900 (26%) at the
+top. Both counts overlap with the cells already in SLVT, so they are upper
+bounds, but the top comes close to the limit and must lean on sizing as
+well.
+
+IR drop
+~~~~~~~
+
+Static IR drop follows the power at TT. Release 1.0's power is scaled by
+1.15 / 1.0625 = 1.082, and the SLVT cells that the swaps add leak more. An
+LVT logic cell of release 1.0 leaked about 1.39 nW at TT in the tile and
+1.32 nW at the top, and an SLVT cell leaks about ten times as much (INVx2
+at TT: 971 pW as LVT, 10,128 pW as SLVT). Filling the room in the SLVT table
+adds about 13 nW a cell, 0.075 mW a tile and 0.058 mW at the top, or 1.26 mW
+for the whole block (measured with the default activity, run record *Leakage
+ECO of release 1.1*):
+
+=====  =====================  ============  ====================  =====  =====
+Level  Release 1.0            Scaled power  SLVT leakage          Drop   Share
+=====  =====================  ============  ====================  =====  =====
+Tile   0.26% at 7.51 mW       8.13 mW       +0.075 mW             0.28%  1.0%
+Top    0.70% at 129.8 mW      140.5 mW      +1.26 mW, tiles too   0.76%  2.0%
+Sum    0.96%                  .             .                     1.04%  3.0%
+=====  =====================  ============  ====================  =====  =====
+
+The release figures are those of runs 34 and 35 (run record *Rebuild of the
+release*). The top's drop is taken with the whole block's power, tiles
+included.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is the part's: the tile die of 65.07 x 127.98 um (8,327.7 um2,
+99% of its 8,400 um2) and the top die of 596 x 300 um (178,800 um2 of
+180,000). The tile has little room for sizing. Its routed cells and taps
+take 4,606 um2 of its 7,915 um2 of rows (58.2%, ``make
+check-floorplan-tile-final``), and the floorplan check allows 54% within
+5 points, that is 4,670 um2. That leaves about 64 um2, 1.4% of the cells,
+where the release's repair from placement (4,322 um2) to routing took
+284 um2. The top has room. Its own logic was placed at 23.4% of the spine
+rows and routed at 5,760 um2, about 26% of the 22,447 um2 of rows, against
+the 40% that the spine was sized for (*Top outline and spine*). That leaves
+about 3,200 um2.
+
+The part's global route overflows at the tile pin edges, where the 373 pins
+of a tile sit on its 65 um edge and ask for up to 113% of the tracks (run
+record *Spine of the top*). The grade need not keep that pin edge, and it
+must route with no global route overflow at either level.
+
+Means
+~~~~~
+
+The RTL does not change. The grade closes timing with these means, in this
+order:
+
+1. Swaps to SLVT up to the 28% share of each level's logic cells. A swap keeps
+   the footprint, so it takes no area.
+2. Sizing within the routed utilization that the floorplan check allows in
+   the tile (about 64 um2), and within the spine's 40% at the top (about
+   3,200 um2).
+3. Placement and pin changes, a floorplan and a tile pin edge redesigned for
+   the shorter period, within the outline.
+
+A path that can only close with an RTL change, or outside the outline, is
+reported in the grade's run record with its cause.
+
+The flow's repairs and checks time on an extraction that agrees with the
+sign-off's at both levels. In release 1.1 the router's own extraction read
+up to 27 ps more slack at the top than the sign-off (run record *Leakage ECO
+of release 1.1*), and the grade's run record compares the flow's last slack
+with the sign-off's at each level.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade builds with ``make GRADE=1150`` and the part's targets. Its
+settings by stage are applied on top of the part's, and every mode file of
+both levels reads its grade's constraints first:
+
+==============================  ================================  =================================
+Item                            Part                              Grade
+==============================  ================================  =================================
+Build folder                    ``build/``                        ``build/grade_1150/``
+Constraints read first          ``constraints/part.sdc``          ``constraints/grade_1150.sdc``
+Mode files (func, shift, flow)  ``bkr_tile.*.sdc``,               ``bkr_tile_1150.*.sdc``,
+                                ``bkr_top.*.sdc``                 ``bkr_top_1150.*.sdc``
+Tile settings                   ``flow/tile/config.mk``,          ``flow/grade_1150/tile.mk``,
+                                ``flow/tile/route/config.mk``     ``flow/grade_1150/tile_route.mk``
+Top settings                    ``flow/top/config.mk``,           ``flow/grade_1150/top.mk``,
+                                ``flow/top/route/config.mk``      ``flow/grade_1150/top_route.mk``
+Sign-off configurations         ``signoff/bkr_tile.toml``,        ``signoff/bkr_tile_1150.toml``,
+                                ``signoff/bkr_top.toml``          ``signoff/bkr_top_1150.toml``
+==============================  ================================  =================================
+
+The grade's constraints give the periods and the tile's outside delays (540
+and 435 ps). Each of the grade's sign-off configurations includes the grade's
+locked limits and carries the part's crossings, power sources, modes and
+inserted scan. The top's configuration reads the grade's tile views from
+``build/grade_1150/bkr_tile/views/``.
+
+The grade's plan and limits were reviewed before the build (*Shilka-BKR
+design review*, section *Speed grade of 1.15 GHz*). The review covers the
+port budgets, the SLVT count, the room in the outline, the update loop and
+the ring ports, and its second reading the floorplan check's SLVT count, the
+update loop's loads, the ``tap_ready`` path, the half split, the reload loop,
+the hops through the tile pins and the spine rows. Each finding names the
+check of the grade's run record that covers it.
 
 RTL freeze
 ----------
