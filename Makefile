@@ -19,6 +19,7 @@ BUILD := build$(if $(GRADE),/grade$(GRADE_TAG))
 TILE_SDC_STEM := constraints/bkr_tile$(GRADE_TAG)
 TOP_SDC_STEM := constraints/bkr_top$(GRADE_TAG)
 GRADE_SDC := constraints/$(if $(GRADE),grade$(GRADE_TAG),part).sdc
+GRADE_PERIOD := $(if $(GRADE),869 ps,941 ps)
 GRADE_FLOW_DIR := $(if $(GRADE),flow/grade$(GRADE_TAG))
 TILE_CONFIG := bkr_tile$(GRADE_TAG)
 TOP_CONFIG := bkr_top$(GRADE_TAG)

@@ -3,10 +3,10 @@
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-model ci-function-tile ci-function-top ci-flow ci-early ci-floorplan check-placed-tile
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-flow ci-early ci-floorplan ci-early-grade check-placed-tile
 # The levels' sign-off checks and the tile flow run side by side
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-model ci-function-tile ci-function-top ci-early ci-floorplan
+	$(MAKE) --no-print-directory -j 4 ci-model ci-function-tile ci-function-top ci-early ci-floorplan ci-early-grade
 	@echo "ci: every check passed"
 
 # Reference model, and the forwarding pairs that the forwarding case covers
@@ -40,6 +40,18 @@ ci-early: ci-flow
 	@echo "ci: early sign-off of the top netlist"
 	$(MAKE) --no-print-directory -j1 synth-top
 	signoff run signoff/bkr_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bkr_top/synth/bkr_top.v --out build/signoff-ci/bkr_top.early
+
+# Early sign-off of the 1.15 GHz grade: its placed tile and its top netlist
+ci-early-grade:
+	@echo "ci: synthesis and placement of the grade's tile"
+	$(MAKE) --no-print-directory -j1 GRADE=1150 place-tile
+	@echo "ci: early sign-off of the grade's placed tile"
+	signoff run signoff/bkr_tile_1150.toml -j $(SIGNOFF_JOBS) --early build/grade_1150/bkr_tile/bkr_tile.place.def \
+	  --out build/signoff-ci/bkr_tile_1150.early
+	@echo "ci: early sign-off of the grade's top netlist"
+	$(MAKE) --no-print-directory -j1 GRADE=1150 synth-top
+	signoff run signoff/bkr_top_1150.toml -j $(SIGNOFF_JOBS) --early build/grade_1150/bkr_top/synth/bkr_top.v \
+	  --out build/signoff-ci/bkr_top_1150.early
 
 # Floorplan and scan targets of the placed tile
 ci-floorplan: ci-flow

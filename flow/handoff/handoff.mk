@@ -4,8 +4,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-# The views come from the leakage ECO's databases (flow/leakage/leakage.mk)
-# and their sign-off runs
+# The part's views come from the leakage ECO's databases
+# (flow/leakage/leakage.mk) and their sign-off runs, a speed grade's from its
+# routed databases and theirs
+ifeq ($(GRADE),)
 HANDOFF_STAGE := leakage ECO of release 1.1 (make leak-tile, leak-top)
 HANDOFF_TILE_GDS := $(LEAK_TILE_GDS)
 HANDOFF_TOP_GDS := $(LEAK_TOP_GDS)
@@ -15,6 +17,21 @@ HANDOFF_TOP_DEF := $(LEAK_TOP_DEF)
 HANDOFF_TOP_NETLIST := $(BUILD)/bkr_top/bkr_top.leak.v
 TILE_SIGNOFF := build/signoff/bkr_tile_leak
 TOP_SIGNOFF := build/signoff/bkr_top_leak
+HANDOFF_TILE_DB = $(LEAK_TILE)/6_final.odb
+HANDOFF_TOP_DB = $(LEAK_TOP)/6_final.odb
+else
+HANDOFF_STAGE := timing ECO of the $(GRADE) grade, $(GRADE_PERIOD) (make GRADE=$(GRADE) eco-tile, eco-top)
+HANDOFF_TILE_GDS := $(TILE_GDS)
+HANDOFF_TOP_GDS := $(TOP_GDS)
+HANDOFF_TILE_VIEWS := $(TILE_VIEWS)
+HANDOFF_TOP_LEF := $(TOP_VIEWS)/bkr_top.lef
+HANDOFF_TOP_DEF := $(TOP_FINAL_DEF)
+HANDOFF_TOP_NETLIST := $(BUILD)/bkr_top/bkr_top.final.v
+TILE_SIGNOFF := build/signoff/$(TILE_CONFIG)
+TOP_SIGNOFF := build/signoff/$(TOP_CONFIG)
+HANDOFF_TILE_DB = $(TILE_ECO)/6_final.odb
+HANDOFF_TOP_DB = $(TOP_ECO)/6_final.odb
+endif
 HANDOFF_SCRIPTS := flow/handoff/load_routed.tcl
 handoff_commit = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
 
@@ -107,8 +124,8 @@ $(HANDOFF)/bkr_top_%.lib: $(HANDOFF)/bkr_top.func.sdc $(HANDOFF)/bkr_top.v $(HAN
 # List of the views: file, level, view, the file it was made from, the
 # routed database behind it, and a note
 handoff_entry = --entry '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)'
-TILE_DB := $(LEAK_TILE)/6_final.odb
-TOP_DB := $(LEAK_TOP)/6_final.odb
+TILE_DB = $(HANDOFF_TILE_DB)
+TOP_DB = $(HANDOFF_TOP_DB)
 ONE_EXTRACTION := one extraction for every corner as ASAP7 has one set of RC rules
 
 $(HANDOFF)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.py

@@ -1,0 +1,21 @@
+# Global route layers of the top, 1.15 GHz grade
+
+source $::env(PROJECT_DIR)/flow/top/route/layers.tcl
+
+# Route the clock nets that reach a tile's clock pin at the default width and
+# spacing. The tree's wider rule takes three M5 tracks at the pin, where the
+# tile's pin edge leaves one, and global route overflowed there.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+      break
+    }
+  }
+}
+puts "layers: $cleared clock nets into the tiles routed at the default rule"
