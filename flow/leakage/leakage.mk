@@ -2,7 +2,7 @@
 
 LEAK_DIR := $(BUILD)/leak
 LEAK_SCRIPTS := $(addprefix flow/leakage/,leakage.tcl swap.tcl check.tcl finish.tcl measure.tcl)
-LEAK_TOP_SCRIPTS := $(LEAK_SCRIPTS) flow/leakage/extract.tcl flow/leakage/hold_keep.tcl
+LEAK_TOP_SCRIPTS := $(LEAK_SCRIPTS) flow/common/extract.tcl flow/leakage/hold_keep.tcl
 # Margins of the swap in ps: setup at the slow corner that a swap must keep,
 # and the bars of the check after it (setup at the slow corner, hold at the
 # fast one). The tile's ports keep their slack to within a picosecond, since
@@ -56,7 +56,7 @@ endef
 define leak_extract
 	mkdir -p $(LEAK_DIR)
 	EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_SPEF=$(3) \
-	  openroad -exit -no_init -threads $(THREADS) flow/leakage/extract.tcl 2>&1 | tee $(LEAK_DIR)/$(notdir $(3)).log
+	  openroad -exit -no_init -threads $(THREADS) flow/common/extract.tcl 2>&1 | tee $(LEAK_DIR)/$(notdir $(3)).log
 endef
 
 # Time the swapped level in each mode at the slow and the fast corner, each
@@ -100,12 +100,12 @@ $(LEAK_DIR)/bkr_tile_checks.txt: $(LEAK_TILE)/6_final.odb $(LEAK_TILE_VIEWS)/bkr
 	$(call leak_checks,bkr_tile,$(LEAK_TILE)/6_final.odb,$(LEAK_TILE_VIEWS)/bkr_tile_%C.spef,)
 
 # The top, on the tile's new views. The top's swap and checks time on an
-# extraction in OpenROAD (flow/leakage/extract.tcl), of release 1.0's routed
+# extraction in OpenROAD (flow/common/extract.tcl), of release 1.0's routed
 # DEF before the swap and of the ECO's DEF after it.
 LEAK_TOP_TILE_LIB := $(LEAK_TILE_VIEWS)/bkr_tile_%C.lib
 LEAK_TOP_RELEASE_SPEF := $(LEAK_DIR)/bkr_top_release.spef
 
-$(LEAK_TOP_RELEASE_SPEF): $(TOP_FINAL_DEF) $(TILE_VIEWS)/bkr_tile.lef flow/leakage/extract.tcl
+$(LEAK_TOP_RELEASE_SPEF): $(TOP_FINAL_DEF) $(TILE_VIEWS)/bkr_tile.lef flow/common/extract.tcl
 	$(call leak_extract,$(TOP_FINAL_DEF),$(TILE_VIEWS)/bkr_tile.lef,$@)
 
 # Registers of the top with little hold slack at FF keep their cells

@@ -12,11 +12,26 @@ set spef $::env(ECO_RESULTS)/eco.spef
 # Extract the wires and read them into each corner, because one reading
 # annotates only the first corner and leaves fast-corner hold off
 proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(ECO_EXTRACT_TCL)] && $::env(ECO_EXTRACT_TCL) ne ""} {
+    eco_extract_openroad $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Extract in OpenROAD from a DEF of the database, with the platform's via
+# resistances, since that extraction agrees with the sign-off's
+proc eco_extract_openroad {spef} {
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) $::env(ECO_EXTRACT_LEFS)
+  exec openroad -exit -no_init $::env(ECO_EXTRACT_TCL) >@ stdout 2>@ stderr
 }
 
 # Count the setup and hold ends that miss, and the limits that are broken

@@ -10,11 +10,26 @@ define_process_corner -ext_model_index 0 X
 # Extract the routed wires and annotate every corner with them, since one
 # read_spef annotates only the first corner
 proc extract_all_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(ECO_EXTRACT_TCL)] && $::env(ECO_EXTRACT_TCL) ne ""} {
+    extract_openroad $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Extract in OpenROAD from a DEF of the database, with the platform's via
+# resistances, since that extraction agrees with the sign-off's
+proc extract_openroad {spef} {
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) $::env(ECO_EXTRACT_LEFS)
+  exec openroad -exit -no_init $::env(ECO_EXTRACT_TCL) >@ stdout 2>@ stderr
 }
 
 # Print the worst setup and hold slack and return the failing ends

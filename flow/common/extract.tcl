@@ -1,4 +1,4 @@
-# Leakage ECO: extraction of a routed DEF
+# Extraction of a routed DEF
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -13,7 +13,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lef [split [string trim [setting EXTRACT_LEFS]]] {
+# Read the hardened blocks' abstracts, where the level has any
+set block_lefs [expr {[info exists ::env(EXTRACT_LEFS)] ? $::env(EXTRACT_LEFS) : ""}]
+foreach lef [split [string trim $block_lefs]] {
   read_lef $lef
 }
 read_def [setting EXTRACT_DEF]
