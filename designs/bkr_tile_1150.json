@@ -68,7 +68,7 @@
   "flow": {
     "config": "flow/tile/config.mk",
     "sdc": [
-      "constraints/bkr_tile.func.sdc"
+      "constraints/bkr_tile_1150.func.sdc"
     ]
   },
   "goal": {

@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/bkr_top.func.sdc"
+      "constraints/bkr_top_1150.func.sdc"
     ]
   },
   "goal": {

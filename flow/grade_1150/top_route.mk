@@ -3,3 +3,15 @@
 
 # Clock nets into the tiles at the default rule
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/top_layers.tcl
+
+# The timing ECO times on an extraction in OpenROAD with the platform's via
+# resistances, which agrees with the sign-off's. The router's own read up to
+# 11 ps more slack than the sign-off at the tap ports.
+export ECO_EXTRACT_TCL = $(PROJECT_DIR)/flow/common/extract.tcl
+export ECO_EXTRACT_LEFS = $(TILE_VIEWS)/bkr_tile.lef
+
+# Margins of the router's repair, which times on its own extraction: it read
+# up to 11 ps more setup slack and 7 ps more hold slack at the tap ports than
+# the extraction above
+export ECO_SETUP_MARGIN = 26
+export HOLD_SLACK_MARGIN = 12
