@@ -198,5 +198,7 @@ early-netlists: $(TILE_DEF) $(TOP_SYNTH)/bkr_top.v $(TILE_VIEWS)/bkr_tile.lef
 -include tests/formal/formal.mk
 -include scripts/flat_timing.mk
 -include scripts/floorplan_fault.mk
+-include scripts/grade_start.mk
+-include scripts/correlate.mk
 -include signoff.mk
 -include flow/handoff/handoff.mk
