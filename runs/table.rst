@@ -56,6 +56,20 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 46     3fdf2ee    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (release 1.2, clean rebuild)
 47     3fdf2ee    bkr_tile  release       27.4    0       9.2       1      0        4,565 (layout of run 45)
 48     3fdf2ee    bkr_top   release       20.1    0       5.2       20     0        5,760 (layout of run 46)
+49     trial      bkr_tile  global route  9.9     0       10.5      2      .        . (1.15 GHz grade, part's pin edge)
+50     trial      bkr_tile  sign-off      21.0    0       8.7       2      .        . (grade, layout of run 49, slack only)
+51     trial      bkr_top   global route  -7.6    .       -0.1      2      .        . (grade, on the tile of run 49)
+52     trial      bkr_tile  global route  4.3     .       10.0      153    .        . (grade, pins 3 um clear of the clock)
+53     trial      bkr_tile  sign-off      20.0    0       7.0       2      .        . (grade, pins four tracks apart)
+54     trial      bkr_top   ECO           4.7     0       -0.4      1      0        . (grade, on the tile of run 53)
+55     trial      bkr_top   sign-off      2.9     0       0.3       3      0        . (grade, clock into tiles at default rule)
+56     trial      bkr_tile  ECO           13.9    0       6.8       2      0        . (grade, reserve 0.15 on M2)
+57     trial      bkr_top   ECO           -8.0    .       -6.3      0      0        . (grade, reserves, OpenROAD extraction)
+58     trial      bkr_tile  sign-off      27.8    0       6.4       2      0        4,606 (grade, layout of run 56, no record)
+59     trial      bkr_top   ECO           -7.0    .       -5.7      1      0        . (grade, repair margins 26 and 12 ps)
+60     trial      bkr_top   ECO           4.3     0       -4.2      107    0        . (grade, tap port guide)
+61     trial      bkr_top   sign-off      -2.3    -3      -0.5      107    0        . (grade, layout of run 60, slack only)
+62     trial      bkr_tile  ECO           21.8    0       9.4       1      0        . (grade, scan ports by chain)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -100,5 +114,8 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``tile_clock_tree.rst`` (run 15), ``top_eco.rst`` (runs 16 and 17),
 ``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
 ``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (runs 33 to
-36), ``leakage_eco.rst`` (runs 37 to 44), ``mutants.rst`` (run 45 on).
+36), ``leakage_eco.rst`` (runs 37 to 44), ``mutants.rst`` (runs 45 to 48),
+``grade_1150.rst`` (runs 49 to 62, the 1.15 GHz grade, where ECO rows from
+run 57 on and sign-off rows are on the OpenROAD or the sign-off's
+extraction).
 The top's area is that of its own cells, the tiles aside.

@@ -15,3 +15,13 @@ export ECO_EXTRACT_LEFS = $(TILE_VIEWS)/bkr_tile.lef
 # the extraction above
 export ECO_SETUP_MARGIN = 26
 export HOLD_SLACK_MARGIN = 12
+
+# Clock tree preparation with a buffer on every data input port
+export PRE_CTS_TCL = $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/top_prepare_cts.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+
+# Final rounds of OpenROAD repair on the OpenROAD extraction for the ends
+# that the router's repair leaves short
+export ECO_FINAL_ROUNDS = 2
+export ECO_FINAL_SETUP_MARGIN = 3
+export ECO_FINAL_HOLD_MARGIN = 3

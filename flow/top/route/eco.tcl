@@ -184,6 +184,18 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
     eco_round $block $spef 1
   }
 }
+
+# Repair the ends that still miss on the extraction above with small
+# margins, where the settings ask for final rounds. The router's repair
+# times on its own extraction, which can leave ends a few ps short.
+if {[info exists ::env(ECO_FINAL_ROUNDS)]} {
+  set ::env(ECO_SETUP_MARGIN) $::env(ECO_FINAL_SETUP_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_FINAL_HOLD_MARGIN)
+  for {set round 1} {$round <= $::env(ECO_FINAL_ROUNDS) && [failing_ends] > 0} {incr round} {
+    puts "eco: final round $round"
+    eco_round $block $spef 1
+  }
+}
 failing_ends
 
 # Hand the result to the final report as the fill stage of its own variant
