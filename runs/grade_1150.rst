@@ -351,27 +351,32 @@ Tap port
 
 Every worst end of the top is a ``tap_data`` input into
 ``u_input_fifo.beat_data``. The port keeps the part's 610 ps outside, so
-231 ps remain inside, and the registers' clock took much of that. The
-budgets count from the mean clock arrival, and the tap registers' arrival
-moves against it with the corner:
+231 ps remain inside, and the clock's on-chip variation takes much of that.
+The input delay counts from the late arrival of the reference register,
+with the 5% late derate, and setup is checked against the capture
+register's early arrival, with the 5% early derate. The two share no clock
+path, so nothing of the derate comes back. For hold at FF it is the other
+way round. The tap registers sit at the mean of the port registers (507.8
+against 508.3 ps late arrival at SS, run 60), yet on about 480 ps of
+latency at SS and 300 ps at FF the derate costs:
 
-==========  ======================  ===========================  ===========
-Corner      Mean arrival (ps)       Tap register's arrival (ps)  Difference
-==========  ======================  ===========================  ===========
-SS          513 to 515              429 to 432                   -81 to -86
-FF          278 to 282              317 to 328                   +39 to +46
-==========  ======================  ===========================  ===========
+==========  ==========================  ==========================  ===========
+Corner      Reference, input delay      Capture register            Difference
+==========  ==========================  ==========================  ===========
+SS, setup   513 to 515 ps (late)        429 to 432 ps (early)       -81 to -86
+FF, hold    278 to 282 ps (early)       317 to 328 ps (late)        +39 to +46
+==========  ==========================  ==========================  ===========
 
-At SS the register is clocked early, which costs setup, and at FF late,
-which costs hold, so about 125 ps of the 231 ps go to the clock. Hold
-repair then puts up to four buffers on a path. On release 1.0's layout the
-worst path carried nine and missed setup by 47.5 ps.
+About 125 ps of the 231 ps go to the clock, and hold repair then puts up to
+four buffers on a path, whose delay at SS is about twice that at FF. On
+release 1.0's layout the worst path carried nine and missed setup by
+47.5 ps. At 941 ps the part had 72 ps more for the same loss.
 
 The tap registers were spread over 315 um of the spine. A guide at the west
 pins (``SPINE_TAP_CELLS``, run 60) keeps them in 3 um next to the pins. It
-changed the difference only by 5 to 7 ps, but the sum of setup at SS and
-hold at FF on every tap end went from -3.3 ps to at least +6.9 ps, so that
-each end can now be closed alone. The sign-off's slack check of that layout
+changed the difference only by 5 to 7 ps, since the latency stays, but the
+sum of setup at SS and hold at FF on every tap end went from -3.3 ps to at
+least +6.9 ps, so that each end can now be closed alone. The sign-off's slack check of that layout
 misses by -2.3 ps of setup on three ends and -0.5 ps of hold on one
 (``tap_data[103]``, ``tap_data[82]``), and its electrical check finds
 ``core_rst_n`` without a port buffer (run 61). A scripted ECO on the routed
