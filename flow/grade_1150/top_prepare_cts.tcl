@@ -26,3 +26,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "Port buffers: $port_buffers inserted"
+

@@ -25,3 +25,6 @@ export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export ECO_FINAL_ROUNDS = 2
 export ECO_FINAL_SETUP_MARGIN = 3
 export ECO_FINAL_HOLD_MARGIN = 3
+
+# The ECO ends by buffering the input ports that a repair left bare
+export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L

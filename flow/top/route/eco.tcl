@@ -32,6 +32,30 @@ proc extract_openroad {spef} {
   exec openroad -exit -no_init $::env(ECO_EXTRACT_TCL) >@ stdout 2>@ stderr
 }
 
+# Count the data input ports that fan out to more than one pin with no
+# buffer between, and buffer them where asked. A repair at global route
+# moved the reset synchronizer's flops back onto core_rst_n beside a new
+# inverter, which sign-off's port buffer check fails.
+proc buffer_input_ports {{insert 1}} {
+  set buffered 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] < 2} {
+      continue
+    }
+    if {$insert} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
+        -buffer_name eco_port_buffer -net_name eco_port_net
+      puts "eco: port [$bterm getName] buffered"
+    }
+    incr buffered
+  }
+  return $buffered
+}
+
 # Print the worst setup and hold slack and return the failing ends
 proc failing_ends {} {
   set setup [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
@@ -43,7 +67,8 @@ proc failing_ends {} {
 }
 
 # Repair what fails and route it again. With timing 0 the round repairs
-# only the slew of the nets over the limit.
+# only the slew of the nets over the limit, with ports it buffers the bare
+# input ports too.
 proc eco_round {block spef timing} {
   # Note each cell's master and place before the repair
   remove_fillers
@@ -78,8 +103,11 @@ proc eco_round {block spef timing} {
   unset_dont_touch [get_nets *]
 
   # Repair setup and hold with a margin for sign-off's own extraction, which
-  # read setup about 17 ps worse than this one
-  if {$timing} {
+  # read setup about 17 ps worse than this one. A round for the ports only
+  # buffers the input ports that a repair left bare.
+  if {$timing eq "ports"} {
+    buffer_input_ports
+  } elseif {$timing} {
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
     repair_timing_helper -setup
     repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -195,6 +223,13 @@ if {[info exists ::env(ECO_FINAL_ROUNDS)]} {
     puts "eco: final round $round"
     eco_round $block $spef 1
   }
+}
+
+# Buffer the input ports that a repair left bare, where the settings name a
+# buffer for it. Sign-off wants a buffer between each port and its logic.
+if {[info exists ::env(ECO_PORT_BUFFER_CELL)] && [buffer_input_ports 0] > 0} {
+  puts "eco: port buffer round"
+  eco_round $block $spef ports
 }
 failing_ends
 
