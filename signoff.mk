@@ -27,6 +27,8 @@ signoff:
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
 	status=0; $(MAKE) --no-print-directory -k -j 4 signoff-part $(addprefix signoff-grade-,$(SIGNOFF_GRADES)) || status=$$?; \
+	  compare=0; $(MAKE) --no-print-directory grade-compare || compare=$$?; \
+	  echo "grade comparison: exit $$compare" > $(SIGNOFF_STATUS)/grade_compare; \
 	  cat $(SIGNOFF_STATUS)/*; \
 	  echo "builds: exit $$status"; test $$status -eq 0 && ! grep -q -v ' 0$$' $(SIGNOFF_STATUS)/*
 
@@ -153,3 +155,24 @@ equiv-top-final: $(FINAL_TOP_CHECK_NETLIST)
 $(FINAL_TOP_CHECK_NETLIST): $(TOP_ECO)/6_final.odb flow/common/write_views.tcl
 	VIEW_DB=$(TOP_ECO)/6_final.odb VIEW_DEF=$(BUILD)/bkr_top/check_final.def VIEW_NETLIST=$(BUILD)/bkr_top/check_final.v \
 	  VIEW_CHECK_NETLIST=$@ $(call run_layout_script,flow/common/write_views.tcl,$(BUILD)/bkr_top/check_final_netlist.log)
+
+# The 1.15 GHz grade against release 1.1, per level: the figures of both
+# levels' sign-off runs and the SLVT share of each routed layout
+GRADE_COMPARE_DIR := build/grade_compare
+
+.PHONY: grade-compare
+grade-compare:
+	mkdir -p $(GRADE_COMPARE_DIR)
+	python3 scripts/check_floorplan.py --def build/bkr_tile/bkr_tile.leak.def --config flow/tile/config.mk \
+	  > $(GRADE_COMPARE_DIR)/part_tile.txt
+	python3 scripts/check_floorplan.py --def build/bkr_top/bkr_top.leak.def --config flow/top/config.mk \
+	  > $(GRADE_COMPARE_DIR)/part_top.txt
+	GRADE_FLOW_DIR=flow/grade_1150 python3 scripts/check_floorplan.py --def build/grade_1150/bkr_tile/bkr_tile.final.def \
+	  --config flow/tile/config.mk > $(GRADE_COMPARE_DIR)/grade_tile.txt
+	GRADE_FLOW_DIR=flow/grade_1150 python3 scripts/check_floorplan.py --def build/grade_1150/bkr_top/bkr_top.final.def \
+	  --config flow/top/config.mk > $(GRADE_COMPARE_DIR)/grade_top.txt
+	python3 scripts/grade_compare.py --out $(GRADE_COMPARE_DIR)/table.rst \
+	  --level bkr_tile build/signoff/bkr_tile_leak/report.json build/signoff/bkr_tile_1150/report.json \
+	    $(GRADE_COMPARE_DIR)/part_tile.txt $(GRADE_COMPARE_DIR)/grade_tile.txt \
+	  --level bkr_top build/signoff/bkr_top_leak/report.json build/signoff/bkr_top_1150/report.json \
+	    $(GRADE_COMPARE_DIR)/part_top.txt $(GRADE_COMPARE_DIR)/grade_top.txt

@@ -313,6 +313,25 @@ gates pass the clock whenever ``scan_en`` is 1. The six flops of the three
 reset synchronizers are on no chain, so hold both resets high during shift
 and capture.
 
+1.15 GHz grade
+--------------
+
+A faster part of the same block runs the core clock at 1.15 GHz (869 ps at
+SS with OCV, hold at FF). It has the same ports, pins on the same edges,
+modes, resets, ring and scan as this part, and the same outline of
+596 x 300 um, so it takes the same slot. Only the core clock's functional
+period changes; the ring clock, the shift periods and every port budget
+outside the block stay as above (tap stream 610 ps, pixel port 375 ps, ring
+ports 2.5 ns each way), because they are delays outside the block.
+
+The grade is hardened again from the same RTL. ``make GRADE=1150 handoff``
+writes its views in ``build/grade_1150/handoff/`` with a manifest that names
+the grade, and ``make GRADE=1150 check-handoff`` reads them back. Its SDC
+files set the 869 ps period (``constraints/grade_1150.sdc``). Use them and
+the grade's Liberty views together, never with this part's. The grade is
+not yet signed off; its state is in the README and the run record of the
+grade.
+
 What was not checked
 --------------------
 

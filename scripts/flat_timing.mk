@@ -23,7 +23,7 @@ FLAT_PLACED_TILE_LEF ?= $(BUILD)/bkr_tile/views/bkr_tile.lef
 # top netlist, tile netlist, top SPEF, tile SPEF, parasitics, clocks
 define flat_session
 	@echo "flat: $(2) mode at the $(3) corner"
-	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_TILE_SPEF=$(7) \
+	FLAT_MODE=$(2) FLAT_SDC=$(TOP_SDC_STEM).$(2).sdc FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_TILE_SPEF=$(7) \
 	  FLAT_PARASITICS=$(8) FLAT_CLOCKS=$(9) FLAT_REPORT=$(1)/$(2)_$(3).rpt \
 	  $(call run_layout_script,scripts/flat_timing.tcl,$(1)/$(2)_$(3).log)
 endef
