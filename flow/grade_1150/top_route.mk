@@ -21,10 +21,12 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/$(GRADE_FLOW_DIR)/top_prepare_cts.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 
 # Final rounds of OpenROAD repair on the OpenROAD extraction for the ends
-# that the router's repair leaves short
+# that the router's repair leaves short. The hold margin covers flat timing,
+# whose timer takes the port budgets' reference register at its early
+# arrival and read hold at the tap port 3 to 4 ps worse than sign-off.
 export ECO_FINAL_ROUNDS = 2
 export ECO_FINAL_SETUP_MARGIN = 3
-export ECO_FINAL_HOLD_MARGIN = 3
+export ECO_FINAL_HOLD_MARGIN = 5
 
 # The ECO ends by buffering the input ports that a repair left bare
 export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L

@@ -37,10 +37,17 @@ proc extract_openroad {spef} {
 # moved the reset synchronizer's flops back onto core_rst_n beside a new
 # inverter, which sign-off's port buffer check fails.
 proc buffer_input_ports {{insert 1}} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set buffered 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$bterm getName] in $clock_ports} {
       continue
     }
     if {[llength [$net getITerms]] < 2} {
@@ -213,13 +220,17 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   }
 }
 
-# Repair the ends that still miss on the extraction above with small
-# margins, where the settings ask for final rounds. The router's repair
-# times on its own extraction, which can leave ends a few ps short.
+# Repair the ends that still miss on the extraction above, or whose hold
+# slack is under the final margin, where the settings ask for final rounds.
+# The router's repair times on its own extraction, which can leave ends a
+# few ps short.
+proc short_of_final_margins {} {
+  return [expr {[failing_ends] > 0 || [worst_slack -min] < $::env(ECO_FINAL_HOLD_MARGIN)}]
+}
 if {[info exists ::env(ECO_FINAL_ROUNDS)]} {
   set ::env(ECO_SETUP_MARGIN) $::env(ECO_FINAL_SETUP_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_FINAL_HOLD_MARGIN)
-  for {set round 1} {$round <= $::env(ECO_FINAL_ROUNDS) && [failing_ends] > 0} {incr round} {
+  for {set round 1} {$round <= $::env(ECO_FINAL_ROUNDS) && [short_of_final_margins]} {incr round} {
     puts "eco: final round $round"
     eco_round $block $spef 1
   }
