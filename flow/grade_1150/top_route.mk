@@ -23,10 +23,11 @@ export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 # Final rounds of OpenROAD repair on the OpenROAD extraction for the ends
 # that the router's repair leaves short. The hold margin covers flat timing,
 # whose timer takes the port budgets' reference register at its early
-# arrival and read hold at the tap port 3 to 4 ps worse than sign-off.
+# arrival: with +5.2 ps here, sign-off read +3.8 ps of hold at the tap port
+# and flat timing -0.8 ps.
 export ECO_FINAL_ROUNDS = 2
 export ECO_FINAL_SETUP_MARGIN = 3
-export ECO_FINAL_HOLD_MARGIN = 5
+export ECO_FINAL_HOLD_MARGIN = 9
 
 # The ECO ends by buffering the input ports that a repair left bare
 export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
