@@ -294,7 +294,7 @@ Closure
 The grade builds with ``make GRADE=1150`` into ``build/grade_1150/``. Its
 constraints are the part's with ``constraints/grade_1150.sdc`` read first,
 and its layout settings are the part's with those of ``flow/grade_1150/``
-added by stage. Runs 49 to 62 of ``runs/table.rst`` are its trials, all on
+added by stage. Runs 49 to 64 of ``runs/table.rst`` are its trials, all on
 commit ce5cb09 or later with the settings named in each row.
 
 Synthesis at 869 ps gave the tile 23,743 cells (3,702 um2) and the top's own
@@ -376,11 +376,52 @@ The tap registers were spread over 315 um of the spine. A guide at the west
 pins (``SPINE_TAP_CELLS``, run 60) keeps them in 3 um next to the pins. It
 changed the difference only by 5 to 7 ps, since the latency stays, but the
 sum of setup at SS and hold at FF on every tap end went from -3.3 ps to at
-least +6.9 ps, so that each end can now be closed alone. The sign-off's slack check of that layout
-misses by -2.3 ps of setup on three ends and -0.5 ps of hold on one
-(``tap_data[103]``, ``tap_data[82]``), and its electrical check finds
-``core_rst_n`` without a port buffer (run 61). A scripted ECO on the routed
-database for those ends is the next step.
+least +6.9 ps, so that each end can be closed alone. The sign-off's slack
+check of that layout still missed by 2.3 ps of setup on three ends and
+0.5 ps of hold on one, and its electrical check found ``core_rst_n``
+without a port buffer (run 61).
+
+The port buffer was lost twice: placement's repair left ``core_rst_n`` on
+the reset synchronizer's flops beside a slew buffer, and the repair at
+global route moved them back beside a new inverter:
+
+.. code-block:: text
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+   4_cts:   load_slew6867 (BUFx6f)
+   5_1_grt: u_core_reset_sync.rst_sync_n, u_core_reset_sync.first_stage, rebuffer13240 (INVx3)
+
+The clock tree step now buffers every bare data input port, and the ECO
+ends with a round that buffers each data input port that fans out to more
+than one pin (``ECO_PORT_BUFFER_CELL``). Keeping the repairs off all port
+nets instead took 18 to 32 ps from the tap port, because the tap paths'
+first cells could no longer be repaired, and was dropped. A first form of
+the last round that also buffered single loads put buffers on four tap
+inputs and lost 3.8 ps of setup.
+
+The first form of the step before the tree also buffered ``core_clk``,
+whose net the database does not mark as a clock. The tree then hung behind
+a ``BUFx4f`` and was built of clock inverters, which the floorplan check
+can't trace, so that it read ten of the top's chains as crossing clock
+domains. Runs 63 and 64 are that layout: +17.2 ps of setup and +0.4 ps of
+hold in the sign-off's slack check, with flat timing at -2.4 ps of hold.
+With the clock ports left alone, the tree is the tree builder's own again,
+and the ECO needed no repair of the router's: it read +24.0 ps of setup
+and +2.3 ps of hold on the OpenROAD extraction before its final rounds.
+
+Flat timing takes the port budgets' reference register at its early
+arrival, where the sign-off takes its late one, and read hold at the tap
+port about 6 ps worse than the sign-off (run 65: ECO +5.2 ps, sign-off
++3.8 ps, flat -0.8 ps). The ECO's final rounds now run until hold is at
+least 9 ps on the OpenROAD extraction (``ECO_FINAL_HOLD_MARGIN``), which
+setup can spare:
+
+=====  =====================  ===============  ===============  ===============
+Run    Final hold margin      ECO setup/hold   Sign-off         Flat, FF hold
+=====  =====================  ===============  ===============  ===============
+65     5 ps                   +23.7 / +5.2     +24.8 / +3.8     -0.8
+66     9 ps                   +19.6 / +9.2     see below        +1.3
+=====  =====================  ===============  ===============  ===============
 
 Extraction
 ~~~~~~~~~~
@@ -415,15 +456,11 @@ reference pins.
 What is open
 ~~~~~~~~~~~~
 
-- The top does not pass yet: -2.3 ps of setup on three tap ends, -0.5 ps of
-  hold on one, and ``core_rst_n`` without a port buffer (run 61). No whole
-  sign-off of the grade's top has run.
-- Global route: one tile edge and, on the latest top, edges left over by
-  the repair's hold buffers beside the tap guide.
-- The tile with the scan ports by chain (run 62) has not been signed off.
-  The whole sign-off of the tile before it (run 58, the layout of run 56)
-  passed every check but the record, which has no row for the grade yet:
-  +27.8 ps of setup, +6.4 ps of hold, 8.05 mW at TT.
-- Flat timing, scan shift, the reset simulation, both final netlists'
-  proofs, the hand-off views, the comparison table with release 1.1 and
-  the clean ``make signoff`` have not run on the grade.
+- Global route leaves one gcell edge one track over in the tile, among the
+  pin-side logic at (27.9, 27.4) um, and one at the top after the repair's
+  incremental route, both with free tracks. Three changes to the tile's
+  pin edge were made (runs 52, 53 and 62) and the last one brought the
+  tile from two edges to one.
+- The top's hold at the tap port is +0.4 ps at sign-off.
+- The clean ``make signoff`` and the release bars are recorded in the
+  section below once they have run.
