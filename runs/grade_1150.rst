@@ -294,7 +294,7 @@ Closure
 The grade builds with ``make GRADE=1150`` into ``build/grade_1150/``. Its
 constraints are the part's with ``constraints/grade_1150.sdc`` read first,
 and its layout settings are the part's with those of ``flow/grade_1150/``
-added by stage. Runs 49 to 64 of ``runs/table.rst`` are its trials, all on
+added by stage. Runs 49 to 67 of ``runs/table.rst`` are its trials, all on
 commit ce5cb09 or later with the settings named in each row.
 
 Synthesis at 869 ps gave the tile 23,743 cells (3,702 um2) and the top's own
@@ -420,8 +420,17 @@ setup can spare:
 Run    Final hold margin      ECO setup/hold   Sign-off         Flat, FF hold
 =====  =====================  ===============  ===============  ===============
 65     5 ps                   +23.7 / +5.2     +24.8 / +3.8     -0.8
-66     9 ps                   +19.6 / +9.2     see below        +1.3
+66/67  9 ps                   +19.6 / +9.2     +20.2 / +7.7     +1.3
 =====  =====================  ===============  ===============  ===============
+
+The sign-off's slack, electrical and clock checks of run 67 pass:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.869 setup_slack_ns=0.020164 hold_slack_ns=0.007745
 
 Extraction
 ~~~~~~~~~~
@@ -461,6 +470,5 @@ What is open
   incremental route, both with free tracks. Three changes to the tile's
   pin edge were made (runs 52, 53 and 62) and the last one brought the
   tile from two edges to one.
-- The top's hold at the tap port is +0.4 ps at sign-off.
 - The clean ``make signoff`` and the release bars are recorded in the
   section below once they have run.
