@@ -1159,6 +1159,40 @@ update loop's loads, the ``tap_ready`` path, the half split, the reload loop,
 the hops through the tile pins and the spine rows. Each finding names the
 check of the grade's run record that covers it.
 
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade's layouts are the part's flow with these changes, each found on a
+trial of the grade's run record and kept for its cause:
+
+=====================================  ===============================================
+Change                                 Cause
+=====================================  ===============================================
+Tile pins at least four tracks apart,  The pin placer packed pins at two tracks and
+the clock pin fixed in the middle      the global route overflowed beside them
+Each chain's scan ports in the middle  Six scan inputs were packed in the west
+of its share of the edge, in chain     corner, and their wires overflowed along the
+order                                  edge
+Reserve of 0.15 on M2 in the tile;     Single edges one track over with free tracks
+0.15 on M2 and 0.05 on M4 at the top
+The top's clock nets into the tiles    The tree's wide rule needs three M5 tracks at
+at the default rule                    a tile's clock pin, where the pins leave one
+A guide for the tap port's registers   Spread over 315 um, they could not close
+at the west pins                       setup and hold together on every end
+A buffer on each bare data input port  Repairs left ``core_rst_n`` on the reset
+before the tree and after the ECO      synchronizer's flops
+The ECO times on an OpenROAD           The router's extraction read up to 11 ps more
+extraction with the platform's via     slack than the sign-off's at the tap port
+resistances, and ends with OpenROAD
+rounds to 9 ps of hold
+=====================================  ===============================================
+
+The tap port is the grade's tightest interface. Its 231 ps inside the block
+lose about 125 ps to the 5% derate on both sides of about 480 ps of clock
+latency, because the budget's reference register and the capture register
+share no clock path. The 9 ps of hold at the end of the ECO cover flat
+timing, whose timer takes the reference register's early arrival.
+
 RTL freeze
 ----------
 
