@@ -462,13 +462,132 @@ two timers, because the helper that the constraints source picks its
 reference register's arrival differently; the correlation tables list both
 reference pins.
 
+Correlation
+~~~~~~~~~~~
+
+On the layouts of the release run, the flow's own extraction (the
+OpenROAD extraction of the ECO stages) and the sign-off agree on the same
+20 worst setup ends (``make GRADE=1150 correlate-tile``, ``correlate-top``):
+
+========  ==========================  ============  ==========
+Level     Worst ends                  Largest       Mean
+========  ==========================  ============  ==========
+bkr_tile  ``tile_column[1]`` into     -0.7 ps       -0.5 ps
+          the slice buffers
+bkr_top   ``tap_data`` into the       -0.1 ps       -0.1 ps
+          input FIFO
+========  ==========================  ============  ==========
+
+The router's extraction had read up to 11 ps more slack than the sign-off
+at the top's tap port (run 55) and 8 to 19 ps less on the part's layouts,
+and release 1.1's top had been 27 ps optimistic on it. The ECO stages'
+OpenROAD extraction with the platform's via resistances brought them
+together.
+
+Release run
+-----------
+
+``make signoff THREADS=8`` ran on commit 89bee72 from a clean checkout
+with an empty build folder. It built and signed off the part's ECO
+configurations as in release 1.2, and beside them the grade's layouts,
+sign-off and own checks:
+
+========  ==============  =======  =========  ========  ==========================
+Run       Configuration   Setup    Hold       Verdict   Checks
+========  ==============  =======  =========  ========  ==========================
+68        bkr_tile_1150   +20.4    +9.3       PASS      27 passed, 7 not applicable
+69        bkr_tile_leak   +27.4    +9.2       PASS      28 passed, 6 not applicable
+70        bkr_top_1150    +20.2    +7.7       PASS      29 passed, 5 not applicable
+71        bkr_top_leak    +20.1    +5.2       PASS      30 passed, 4 not applicable
+========  ==============  =======  =========  ========  ==========================
+
+It exited 0 in 103 minutes. ``make compare-release`` found all eight files
+of the part's ECO layouts equal to release 1.1's, and the part's figures
+are those of release 1.2, so the record kept its part rows and gained the
+grade's.
+
+.. code-block:: text
+
+   SIGNOFF PASS bkr_tile_1150: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bkr_top_1150: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The grade's own checks passed: the floorplan checks of both levels, placed
+and routed (tile SLVT 14.5% of 29,164 logic cells, 58.7% routed; top 19.9%
+of 38,370), scan shift through every chain of both levels, the four-state
+reset on the routed netlists (40 passed), flat timing in both modes at SS
+and FF, and both final netlists proved against the RTL, the top with the
+tiles compared at their pins:
+
+.. code-block:: text
+
+   mode    corner  setup WNS     setup TNS   hold WNS      hold TNS  clk spread
+   func    slow        18.4           0.0       15.1           0.0        42.0
+   func    fast       116.4           0.0        1.3           0.0        29.3
+   shift   slow      5382.1           0.0       15.1           0.0        42.0
+   shift   fast      5587.1           0.0        1.3           0.0        29.3
+   [eqcheck] Verdict: EQUIVALENT (exit 0)   (tile and top)
+
+Flat timing and the ECO figures equal those of the trial builds with the
+same settings (runs 62 and 66), and two builds of the tile gave the same
+routed DEF byte for byte.
+
+The same run's ``make grade-compare`` wrote the grade against release 1.1
+per level (``build/grade_compare/table.rst``; release 1.1 is the part's ECO
+layouts, rebuilt and signed off in the same run, runs 69 and 71). The
+grade spends SLVT where release 1.1 had swapped cells to RVT for leakage,
+so its leakage is 2.7 and 4.2 times release 1.1's (the tile's is 1.3 times
+release 1.0's 0.0746 mW):
+
+.. code-block:: text
+
+   ============================  ======================  =======================
+   Figure                        Release 1.1             1.15 GHz grade
+   ============================  ======================  =======================
+   **bkr_tile**
+   Sign-off verdict              PASS                    PASS
+   Period (ps)                   941                     869
+   Setup at SS (ps)              27.4                    20.4
+   Hold at FF (ps)               9.2                     9.3
+   SLVT share of logic cells     3.9% (1,112 of 28,693)  14.5% (4,230 of 29,164)
+   Leakage at TT, workload (mW)  0.0367                  0.0987
+   Power at TT, workload (mW)    7.29                    8.02
+   Static IR drop (%)            0.25                    0.25
+   Placed cells                  28,693                  29,164
+   Cell area (um2)               4,565                   4,604
+   Die area (um2)                8,328                   8,328
+   **bkr_top**
+   Sign-off verdict              PASS                    PASS
+   Period (ps)                   941                     869
+   Setup at SS (ps)              20.1                    20.2
+   Hold at FF (ps)               5.2                     7.7
+   SLVT share of logic cells     1.2% (461 of 37,589)    19.9% (7,633 of 38,370)
+   Leakage at TT, workload (mW)  0.0389                  0.1643
+   Power at TT, workload (mW)    125.90                  138.45
+   Static IR drop (%)            0.69                    0.70
+   Placed cells                  37,589                  38,370
+   Cell area (um2)               5,760                   5,868
+   Die area (um2)                178,800                 178,800
+   ============================  ======================  =======================
+
+``make GRADE=1150 handoff`` wrote the grade's views from this build, with
+a manifest that names the grade and the commit (89bee72, with the record
+rows that the run wrote uncommitted), and ``make GRADE=1150
+check-handoff`` read them back: 13 passed, 0 failed.
+
 What is open
 ~~~~~~~~~~~~
 
 - Global route leaves one gcell edge one track over in the tile, among the
-  pin-side logic at (27.9, 27.4) um, and one at the top after the repair's
-  incremental route, both with free tracks. Three changes to the tile's
-  pin edge were made (runs 52, 53 and 62) and the last one brought the
-  tile from two edges to one.
-- The clean ``make signoff`` and the release bars are recorded in the
-  section below once they have run.
+  pin-side logic, and one at the top after the repair's incremental route,
+  both with free tracks; detailed routing closes with no marker. Three
+  changes to the tile's pin edge were made (runs 52, 53 and 62), and the
+  last brought the tile from two edges to one.
+- The top's hold at the tap port has +7.7 ps at sign-off and +1.3 ps in
+  flat timing, whose timer takes the port budget's reference register at its
+  early arrival. The final hold margin of the ECO (9 ps) is set for flat
+  timing.
+- The router's own repair extracts for itself; the grade's top did not
+  need it in the release run, and the ECO's checks and final rounds time on
+  the OpenROAD extraction.
+- Power is measured at TT only. The grade's leakage has no bar; it is 2.7
+  and 4.2 times release 1.1's.

@@ -75,6 +75,10 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 65     trial      bkr_top   sign-off      24.8    0       3.8       1      0        . (clock ports unbuffered, hold margin 5 ps)
 66     trial      bkr_top   ECO           19.6    0       9.2       1      0        . (final hold margin 9 ps; flat +18.4 / +1.3)
 67     trial      bkr_top   sign-off      20.2    0       7.7       1      0        . (layout of run 66; slack, electrical, clocks)
+68     89bee72    bkr_tile  sign-off      20.4    0       9.3       1      0        4,604 (grade, release 1.3, clean rebuild)
+69     89bee72    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (part's ECO, release 1.3 run)
+70     89bee72    bkr_top   sign-off      20.2    0       7.7       1      0        5,868 (grade, release 1.3, clean rebuild)
+71     89bee72    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (part's ECO, release 1.3 run)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -120,7 +124,7 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
 ``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (runs 33 to
 36), ``leakage_eco.rst`` (runs 37 to 44), ``mutants.rst`` (runs 45 to 48),
-``grade_1150.rst`` (runs 49 to 67, the 1.15 GHz grade, where ECO rows from
+``grade_1150.rst`` (runs 49 to 71, the 1.15 GHz grade, where ECO rows from
 run 57 on and sign-off rows are on the OpenROAD or the sign-off's
 extraction).
 The top's area is that of its own cells, the tiles aside.
