@@ -525,7 +525,7 @@ tiles compared at their pins:
    func    fast       116.4           0.0        1.3           0.0        29.3
    shift   slow      5382.1           0.0       15.1           0.0        42.0
    shift   fast      5587.1           0.0        1.3           0.0        29.3
-   [eqcheck] Verdict: EQUIVALENT (exit 0)   (tile and top)
+   equivalence of the final netlists: EQUIVALENT (exit 0), tile and top
 
 Flat timing and the ECO figures equal those of the trial builds with the
 same settings (runs 62 and 66), and two builds of the tile gave the same
