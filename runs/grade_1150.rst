@@ -462,6 +462,44 @@ two timers, because the helper that the constraints source picks its
 reference register's arrival differently; the correlation tables list both
 reference pins.
 
+Closure by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1150 grade-start`` times the grade's routed layouts of the
+release run in the same sessions as the starting point, and reads the
+sign-off's figures exactly (+20.4 / +9.3 ps tile, +20.2 / +7.7 ps top).
+Worst func setup at SS and hold at FF in ps, before (release 1.0 at
+869 ps) and after; no class fails in shift:
+
+=====  ===================  ===============  ===============  ==================================
+Level  Class                Setup, before    Setup / hold,    Cause and fix
+                            / after          after
+=====  ===================  ===============  ===============  ==================================
+tile   update loop          -22.8 / +32.4    +11.0            tap units' product paths; synthesis
+                                                              at 869 ps and repair, SLVT 14.5%
+tile   configuration        +1.3 / +20.4     +29.1            ``tile_column`` with 434 ps inside;
+                                                              repair at 869 ps
+tile   broadcast, credit,   +64 to +190 /    +15.9 to +41.0   held with the tile's share of 329 ps
+       drain bus            +73 to +199
+top    tap and pixel ports  -47.5 / +20.2    +7.7             clock derate on the latency; tap
+                                                              guide, OpenROAD extraction, final
+                                                              rounds, tree rooted at the port
+top    normalizer           -33.4 / +35.6    +15.7            reciprocal and composite; synthesis
+                                                              at 869 ps and repair
+top    drain bus            +20.8 / +67.9    +20.6            none needed
+top    broadcast, credit    +70 to +78 /     +21.5, +23.9     none needed
+                            +199 to +210
+top    configuration        +32.5 / +55.3    +17.6            none needed
+top    scan                 +150.3 / +164.9  +12.4            none needed
+=====  ===================  ===============  ===============  ==================================
+
+Two findings of the first design review bear on these classes. R21 (the
+drain register strip west of pairs 6 and 7, so that their drain wires run
+back west) leaves the top's drain bus at +67.9 ps, so the strip stays. R19
+(the ring chain's pins at the east end, its flops at the west) times in
+func against the ring clock's 5 ns and in shift at 10 ns, which the grade
+leaves as they are; the top's scan class keeps +164.9 ps.
+
 Correlation
 ~~~~~~~~~~~
 
