@@ -607,6 +607,14 @@ release 1.0's 0.0746 mW):
    Die area (um2)                178,800                 178,800
    ============================  ======================  =======================
 
+Both grade configurations then passed the release bars on the same build
+and commit, the record rows of the run in place:
+
+.. code-block:: text
+
+   SIGNOFF PASS bkr_tile_1150: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (run 72)
+   SIGNOFF PASS bkr_top_1150: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (run 73)
+
 ``make GRADE=1150 handoff`` wrote the grade's views from this build, with
 a manifest that names the grade and the commit (89bee72, with the record
 rows that the run wrote uncommitted), and ``make GRADE=1150

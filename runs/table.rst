@@ -79,6 +79,8 @@ Run    Commit     Level     Stage         WNS     TNS     Hold      Ovfl.  DRC  
 69     89bee72    bkr_tile  sign-off      27.4    0       9.2       1      0        4,565 (part's ECO, release 1.3 run)
 70     89bee72    bkr_top   sign-off      20.2    0       7.7       1      0        5,868 (grade, release 1.3, clean rebuild)
 71     89bee72    bkr_top   sign-off      20.1    0       5.2       20     0        5,760 (part's ECO, release 1.3 run)
+72     89bee72    bkr_tile  release       20.4    0       9.3       1      0        4,604 (grade, layout of run 68)
+73     89bee72    bkr_top   release       20.2    0       7.7       1      0        5,868 (grade, layout of run 70)
 =====  =========  ========  ============  ======  ======  ========  =====  =======  ================================
 
 Runs 3 to 8 marked trial tried settings of the tile's back end that were
@@ -124,7 +126,7 @@ Records: ``rows_choice.rst`` (register file depth and scan chains),
 ``rebuild.rst`` (runs 18 to 21), ``release_tile.rst`` (run 22),
 ``top_spine.rst`` (runs 23 to 32), ``release_rebuild.rst`` (runs 33 to
 36), ``leakage_eco.rst`` (runs 37 to 44), ``mutants.rst`` (runs 45 to 48),
-``grade_1150.rst`` (runs 49 to 71, the 1.15 GHz grade, where ECO rows from
+``grade_1150.rst`` (runs 49 to 73, the 1.15 GHz grade, where ECO rows from
 run 57 on and sign-off rows are on the OpenROAD or the sign-off's
 extraction).
 The top's area is that of its own cells, the tiles aside.
