@@ -122,12 +122,12 @@ runs named below pass at both levels.
        lowest-row-first scheduler takes 231 cycles at ``ROWS = 8`` and misses
        ``ROWS = 6`` (195 of 192).
      - minor
-     - The scheduler ranks rows by the pairs they have left, most first. The
-       estimate is about 214 of 256 cycles, and about 174 of 192 at
-       ``ROWS = 6``.
+     - The scheduler ranks rows by the pairs they have left, most first. With
+       the RTL's 14-cycle reload loop the estimate is 224 of 256 cycles, and
+       184 of 192 at ``ROWS = 6``.
      - Bench run workload, 1,663 cycles per 1,000 pixels at ``ROWS = 10``
        (``cycles_per_kpixel``), and the model's throughput test at ``ROWS``
-       of 6, 8 and 10 (179 of 192 cycles at ``ROWS = 6``).
+       of 6, 8 and 10 (184 of 192 cycles at ``ROWS = 6``).
    * - R12
      - An empty far layer is blended with black. A near-only pixel with a
        near weight sum below 256 is darkened by the missing far colour.
@@ -412,14 +412,15 @@ plan, reports here only the faults that it shows with a failing case.
    * - P5
      - The grade's section said that the reload loop stays 12 cycles long
        beside 1,663 cycles per 1,000 pixels, which is 266 cycles a block, but
-       the bench fits the design to a 13-cycle loop.
+       the bench's fit of the loop gives one cycle more.
      - minor
-     - The plan gives 13 cycles, one more than the count in *Reload loop*,
-       and keeps 1,663 cycles per 1,000 pixels, because the RTL does not
-       change. The reading's search for the extra register is not needed for
-       the grade, which adds no stage.
-     - Bench run ``workload`` (1,663 cycles per 1,000 pixels) and the bench's
-       fit of the loop, 13 cycles.
+     - The extra register is the credit's west register. *Reload loop* lists
+       the RTL's three credit registers and the scheduler's load cycle, 14
+       cycles, and the grade keeps them and 1,663 cycles per 1,000 pixels,
+       because the RTL does not change.
+     - Bench run ``workload`` (1,663 cycles per 1,000 pixels), the bench's
+       fit of the loop (13 cycles from the credit pulse), and the model's
+       throughput test (266 cycles a block at ``ROWS = 10``).
    * - P6
      - The top's 540 ps were set against the 465 ps of the broadcast hop from
        the west register to pair 7, which stays inside the top, has the

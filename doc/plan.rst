@@ -22,7 +22,7 @@ and is drained in beat ``k``.
 =================================  =====  ==========================================
 Unit                               Level  Place
 =================================  =====  ==========================================
-Input FIFO                         top    west end of the spine, at the tap pins
+Input FIFO, six beats              top    west end of the spine, at the tap pins
 Circle-of-confusion front end      top    west end of the spine
 Ring node                          top    west end of the spine, at the ring pins
 Configuration fetch                top    west end, tile configuration registers
@@ -64,20 +64,26 @@ A tile holds two slice buffers, so input row ``y + 2`` can load only after
 row ``y`` has issued its last pair. The broadcast has at most two register
 stages from the west broadcast register to any tile's input register (the west
 register itself and one spine register for each tile pair). The credit return
-has at most two (the tile's output flop and one spine register for each tile
-pair). With those stages the loop is 12 cycles long:
+has three registers: the tile's output flop, the pair's spine register
+(``credit_spine``) and the west register (``credit_west``). With those stages,
+and a cycle in which the scheduler loads the row, the loop is 14 cycles long:
 
 =====  ==============================================================
 Cycle  Step
 =====  ==============================================================
 0      the last pair of row ``y`` is issued
 1      credit pulse on the tile's output flop
-2      credit in the pair's spine register, row ``y + 2`` released
-3-9    beats 0 to 6 of row ``y + 2`` in the west broadcast register
-10     beat 6 in the pair's spine register
-11     beat 6 in the tile's input register, written to the slice buffer
-12     first pair of row ``y + 2`` issued
+2      credit in the pair's spine register
+3      credit in the west register, row ``y + 2`` released
+4-10   beats 0 to 6 of row ``y + 2`` in the west broadcast register
+11     beat 6 in the pair's spine register
+12     beat 6 in the tile's input register, written to the slice buffer
+13     row ``y + 2`` loaded by the scheduler
+14     first pair of row ``y + 2`` issued
 =====  ==============================================================
+
+The reference model and the bench count the loop from the credit pulse in
+cycle 1, so they give its length as 13 cycles.
 
 Every register that you add to this loop costs five cycles a block at
 maximum blur in the reference model, at any ``ROWS`` from 6 to 10 (see
@@ -186,11 +192,11 @@ missed setup by 88 ps after repair (run record *Clock tree of the top*). The
 top therefore uses the tree builder's own tree, with the placement guides
 released before it. Each tile has its own tree from its ``core_clk`` pin,
 and the top balances its registers to the tiles' registers using the
-insertion delay in the tile's timing view. The signed-off top has a mean
-arrival of 534 ps at SS and a skew of 103 ps across its own registers. Port registers
-stay on the balanced tree, because the port budgets count from the mean clock
-arrival at the registers (see Port budgets). The ring clock has a small tree
-of its own at the west end.
+insertion delay in the tile's timing view. The released top's mean clock
+arrival and its skew across its own registers are given in the integration
+notes (Figures). Port registers stay on the balanced tree, because the port
+budgets count from the mean clock arrival at the registers (see Port
+budgets). The ring clock has a small tree of its own at the west end.
 
 Resets
 ------
@@ -240,9 +246,9 @@ and capture. The stitcher never ends a chain on the first flop of a clock
 crossing synchronizer.
 
 ``scan_en`` is a buffered net that is never registered, because a registered
-enable would itself shift chain data. It is held at 0 in ``func`` and timed at
-10 ns in ``shift``. The top's layout flow builds its buffer tree along the
-spine by script before the repair steps.
+enable would itself shift chain data. The constraints hold it by case analysis
+in both modes, at 0 in ``func`` and at 1 in ``shift``. The top's layout flow
+builds its buffer tree along the spine by script before the repair steps.
 
 The flow swaps the flops for scan flops after the floorplan, and keeps
 ``DFFHQx4`` out of the netlist because it has no scan version. After a first
@@ -637,22 +643,20 @@ beats:
 
 The scheduler's ranking meets each row's bound. Rows shorter than the reload
 loop then wait for their buffer. The reference model counts the rows one by
-one with the 12-cycle loop, and its test checks ``ROWS`` of 6, 8 and 10
+one with the 14-cycle loop, and its test checks ``ROWS`` of 6, 8 and 10
 against the limit:
 
 ======  =====  ===========  ==========  =======
 ROWS    Pairs  Lower bound  Model       Allowed
 ======  =====  ===========  ==========  =======
-6       486    162          179         192
-8       648    202          219         256
-10      810    244          261         320
+6       486    162          184         192
+8       648    202          224         256
+10      810    244          266         320
 ======  =====  ===========  ==========  =======
 
-At ``ROWS = 10`` the model gives 1,631 cycles per 1,000 output pixels, and the
-bench run ``workload`` measures 1,663 (about 266 cycles a block), against the
-specification's 2,000. The bench is five cycles a block slower than the model,
-which is what one more register in the reload loop would cost. The margin is
-smallest at ``ROWS = 6`` (179 of 192).
+At ``ROWS = 10`` the model gives 1,663 cycles per 1,000 output pixels, and the
+bench run ``workload`` measures the same, against the specification's 2,000.
+The margin is smallest at ``ROWS = 6`` (184 of 192).
 
 Placed timing
 ~~~~~~~~~~~~~
@@ -689,7 +693,7 @@ SLVT share, placed                         tile 12.1%, top 14.1% of logic      `
                                            cells
 Scan chain lengths                         678, 700 or 701, 341                ``make place-tile``, ``make place-top``
 Throughput at maximum blur                 1,663 cycles per 1,000 pixels       bench run ``workload``
-Throughput, model                          1,631 cycles per 1,000 pixels       reference model test
+Throughput, model                          1,663 cycles per 1,000 pixels       reference model test
 Clock insertion at SS                      about 500 ps                        routed top, from the port to its registers
 Wire delay on M6                           70 ps per 100 um                    estimate
 Update loop, cells only                    496 ps                              estimate
@@ -901,10 +905,9 @@ their wires.
 Broadcast, credit and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The broadcast and the credit return keep their two register stages each, and
-the RTL does not change, so the reload loop keeps the 13 cycles that the bench
-fits to the design (one more than the count in *Reload loop*, see
-Verification). The throughput in cycles is the part's, 1,663 cycles per 1,000
+The broadcast keeps its two register stages and the credit return its three,
+and the RTL does not change, so the reload loop keeps its 14 cycles
+(*Reload loop*). The throughput in cycles is the part's, 1,663 cycles per 1,000
 pixels in bench run ``workload`` against 2,000. The longest broadcast hop is
 the 515 um from the west register to the spine register of pair 7, about
 360 ps of wire (*Broadcast and credit wires*). With the register's 61 ps and
@@ -1219,8 +1222,8 @@ bench predicts the start of each row at the tap port from those bounds, the
 seven beats of a row and the reload loop. It fits the loop's length and the
 lag at the port, and fails when any row is off the fit, so that a stall
 that the specification doesn't allow fails even where the throughput target
-is met. The design fits with a loop of 13 cycles, one more than the count in
-*Reload loop*, and a lag of one row.
+is met. The design fits with a loop of 13 cycles from the credit pulse, which
+is the 14-cycle loop of *Reload loop*, and a lag of one row.
 
 Invariants that no port shows, such as slice buffer 0 holding only even
 input rows, are proved from reset by k-induction (``make prove``), and the

@@ -24,7 +24,7 @@ MAX_RADIUS = 5
 SUM_BITS = 20
 WSUM_MAX = 4095
 PORTS = 4
-RELOAD_CYCLES = 12
+RELOAD_CYCLES = 13
 
 
 def package_rows(path=PACKAGE):
@@ -397,9 +397,11 @@ def accumulate_scheduled(taps, schedule, config, rows):
     return entries
 
 
-# A row is in every slice buffer 7 cycles after the row before it at the earliest,
-# and 12 cycles after every tile freed the row two before it (credit return 2,
-# beats 7, broadcast 2, buffer write 1). Input and output never stall here.
+# A row is in every slice buffer 7 cycles after the row before it at the earliest.
+# Its first pair issues 13 cycles after the credit pulse of the slowest tile for
+# the row two before it (credit return 2 more, beats 7, broadcast 2, row load 1,
+# issue 1), which is 14 cycles after that tile's last pair. Input and output
+# never stall here.
 class Timeline:
 
     def __init__(self, reload=RELOAD_CYCLES):

@@ -67,10 +67,10 @@ fixed reload loop after every tile freed the row two before it, and in each
 tile it takes exactly its bound. It tries reload loops of 8 to 20 cycles and
 a lag of 0 to 4 rows at the tap port, and fails unless one fit predicts every
 row after the first blocks. The correct design fits all 159 rows of the
-workload and all rows of the forwarding run with a loop of 13 cycles, one
-more than the plan's 12-cycle count (plan, *Reload loop*), and a lag of one
-row. The check runs in the workload and forwarding runs, whose input and
-output never stall.
+workload and all rows of the forwarding run with a loop of 13 cycles from
+the credit pulse, which is the 14-cycle loop of the plan (*Reload loop*), and
+a lag of one row. The check runs in the workload and forwarding runs, whose
+input and output never stall.
 
 With the mutant the workload fails::
 
@@ -133,7 +133,8 @@ buffer1_free_early         a buffer 1 full flag freed at the end of every row   
                            differs from the real one only while buffer 1's row                          signal: fails
                            is in progress, where the scheduler doesn't read it
 buffer_read_not_written    no issue from a slice buffer, and no read of a          8        68          issue from the other buffer: fails
-                           finished row, in a cycle in which the buffer is written
+                           finished row, in a cycle in which the buffer is
+                           written
 magnitude_sign_bit         the slice buffer with bit 3 of one row distance         .        8           sign bit inverted instead: not equal
                            inverted in ``distance < 0`` equals the RTL
                            (Yosys equivalence, all 1,771 cells)

@@ -33,7 +33,7 @@ about 680 flops, the plan's own rule of about 700 a chain. The top's scan
 ports grow from 107 to 123.
 
 The testbench passes at ``ROWS = 10`` and measures 1,663 cycles per 1,000
-output pixels at maximum blur, against the model's 1,631 and the limit of
+output pixels at maximum blur, as the model gives, against the limit of
 2,000. The placed tile meets 941 ps at the slow corner with 49.4 ps of slack
 (ideal clocks, scan flops, 5% derate, 28 ps uncertainty), on an outline of
 65.07 x 127.98 um derived for 54% utilization.

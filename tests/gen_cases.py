@@ -532,7 +532,7 @@ def forwarding(generator):
     # Shut out far taps at an in-focus destination
     blocks.append(focus_pair_block(generator, FOCUS_PAIR_TILE, FOCUS_PAIR_PORT, FOCUS_PAIR_ROWS))
 
-    # Check the cover at reload latencies above the planned one too
+    # Check the cover at other reload latencies too
     for reload in FORWARDING_RELOADS:
         timeline = model.Timeline(reload)
         union = set()
