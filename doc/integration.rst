@@ -124,6 +124,9 @@ Keep ``ring_clk`` running whenever the core is to start. After every core
 reset the core fetches its configuration from the ring domain, and
 ``tap_ready`` stays low until that fetch has finished.
 
+You can stop ``core_clk`` while ``tap_ready`` is high and no block is in
+flight. A commit made meanwhile reaches the core once the clock runs again.
+
 Port budgets
 ------------
 
@@ -170,7 +173,10 @@ core          core_rst_n  The synchronizers at the west end and at the pixel por
                           along the spine to every tile, and the core fetches its
                           configuration from the ring domain. ``tap_ready`` and
                           ``pix_valid`` stay low until every tile has left reset
-                          and the core holds the configuration.
+                          and the core holds the configuration. With
+                          ``ring_clk`` running and no commit or ring reset
+                          meanwhile, ``tap_ready`` rises at most 24 core cycles
+                          plus six ring cycles after ``core_rst_n`` rises.
 ring          ring_rst_n  The synchronizer releases on the second ring clock edge.
                           ``ring_in_ready`` and ``ring_out_valid`` are low until
                           then, and the staging, pending and committed sets hold
@@ -195,7 +201,8 @@ reset:
 Drive the fetcher's and the consumer's framing reset from the same source as
 ``core_rst_n``, so that neither can miss a reset of the block. Note that
 ``tap_ready`` also falls at a block boundary after every commit, while the
-core waits for the earlier blocks to leave and fetches the new configuration.
+core waits until the last pixel beat of every earlier block has been taken
+and fetches the new configuration.
 
 Register ring
 -------------
@@ -210,16 +217,19 @@ Port                 Dir  Behaviour
 ``ring_in_valid``    in   a word from the upstream node is offered
 ``ring_in_data``     in   the word, held until ``ring_in_ready`` is high
 ``ring_in_ready``    out  this node takes the word, from a flop, low in ring reset
-``ring_out_valid``   out  a word to the downstream node, low in ring reset
-``ring_out_data``    out  the word, held until ``ring_out_ready`` is high
+``ring_out_valid``   out  a word to the downstream node, from a flop, low in
+                          ring reset
+``ring_out_data``    out  the word, from a flop, held until ``ring_out_ready``
+                          is high
 ``ring_out_ready``   in   the downstream node takes the word
 ===================  ===  ==========================================================
 
 Every word leaves in the order it came in. A word for this node leaves with
 its done bit set, and a read carries the register value back in the data
 field. To program the block, write the registers, which go to the staging
-set, and then commit them through ``CTRL``, whose read bits show how far the
-commit has got (interface description, Registers).
+set, and then commit them through ``CTRL`` (interface description,
+Registers). ``CTRL`` does not show when the core has fetched the committed
+set.
 
 Power
 -----
@@ -328,9 +338,9 @@ The grade is hardened again from the same RTL. ``make GRADE=1150 handoff``
 writes its views in ``build/grade_1150/handoff/`` with a manifest that names
 the grade, and ``make GRADE=1150 check-handoff`` reads them back. Its SDC
 files set the 869 ps period (``constraints/grade_1150.sdc``). Use them and
-the grade's Liberty views together, never with this part's. The grade is
-not yet signed off; its state is in the README and the run record of the
-grade.
+the grade's Liberty views together, never with this part's. Both levels of
+the grade are signed off, with SIGNOFF PASS for the tile in run 68 and for
+the top in run 70, and under the release bars in runs 72 and 73.
 
 What was not checked
 --------------------
@@ -360,7 +370,6 @@ What was not checked
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles only to their pins.
 - The DRC deck ran on a sample of windows in each layout (Figures).
-- The latency of a word through the ring node is not measured yet.
 
 Figures
 -------

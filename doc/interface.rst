@@ -8,9 +8,9 @@ tile ``bkr_tile``. The function behind them is in the specification
 Top ports
 ---------
 
-=================  ===  =====  =========  ==========================================
+=================  ===  =====  =========  ===============================================
 Port               Dir  Width  Clock      Use
-=================  ===  =====  =========  ==========================================
+=================  ===  =====  =========  ===============================================
 core_clk           in   1      .          core clock, 941 ps
 ring_clk           in   1      .          register ring clock, 5 ns, asynchronous
 core_rst_n         in   1      async      core reset, active low
@@ -24,13 +24,13 @@ pix_ready          in   1      core_clk   output ready
 ring_in_valid      in   1      ring_clk   ring word from the upstream node
 ring_in_data       in   32     ring_clk   ring word
 ring_in_ready      out  1      ring_clk   this node takes the word, from a flop
-ring_out_valid     out  1      ring_clk   ring word to the downstream node
-ring_out_data      out  32     ring_clk   ring word
+ring_out_valid     out  1      ring_clk   ring word to the downstream node, from a flop
+ring_out_data      out  32     ring_clk   ring word, from a flop
 ring_out_ready     in   1      ring_clk   the downstream node takes the word
 scan_en            in   1      .          scan shift enable, 0 in functional mode
 scan_in            in   123    .          scan chain inputs
 scan_out           out  123    .          scan chain outputs
-=================  ===  =====  =========  ==========================================
+=================  ===  =====  =========  ===============================================
 
 Scan chain ``7t + i`` is chain ``i`` of tile ``t`` (``t`` 0 to 15, ``i`` 0 to
 6). Chains 112 to 121 are the top's own core chains and chain 122 is the ring
@@ -77,14 +77,16 @@ on ``ring_in`` leaves on ``ring_out`` in the same order. Both sides use valid
 and ready as the stream rules above say, on ``ring_clk``. A word addressed to
 this node (node field equal to 4'hB) is carried out as it passes, and leaves
 with the done bit set. A read returns the register value in the data field.
-A word whose done bit is already set, or that is addressed to another node,
-passes unchanged. Bits 21:16 are passed on as they came.
+A write leaves with its data field unchanged. A word whose done bit is
+already set, or that is addressed to another node, passes unchanged. The
+node holds at most three words. A word leaves two ring cycles after it is
+taken when the node is otherwise empty and ``ring_out_ready`` is high.
 
 =====  ==========================================
 Bits   Field
 =====  ==========================================
 15:0   data
-21:16  zero
+21:16  reserved, passed on unchanged
 22     done, set by the node that carried out the word
 23     read (1) or write (0)
 27:24  register
@@ -95,15 +97,20 @@ Registers
 ---------
 
 A write changes the staging set, except for ``CTRL``. A read returns the
-staging value. Unused bits read as 0 and are ignored on a write.
+staging value. Unused bits read as 0 and are ignored on a write. Registers
+10 to 15 read as 0 and ignore writes.
 
 ====  ==========  ======  =======  ==========================================
 Reg   Name        Bits    Default  Meaning
 ====  ==========  ======  =======  ==========================================
 0     CTRL        0       0        write 1: commit the staging set
 .     .           0       .        reads as 0
-.     .           1       .        read: a committed set is pending
-.     .           2       .        read: a transfer to the core is in progress
+.     .           1       .        read: the pending set has not moved to
+                                   the committed set yet
+.     .           2       .        read: a transfer to the core is in
+                                   progress, from the core's request, as
+                                   the node sees it, until the acknowledge
+                                   falls
 1     FOCUS       9:0     512      focus disparity
 2     APERTURE    7:0     32       aperture gain
 3     HIGHLIGHT   9:0     1023     highlight threshold on max(R, G, B)
@@ -112,7 +119,7 @@ Reg   Name        Bits    Default  Meaning
 ====  ==========  ======  =======  ==========================================
 
 The default area weights are 255, 52, 20, 9, 6 and 4, so that a fully covered
-disc of each radius reaches a weight sum of at least 256.
+disc of each radius from 1 to 5 reaches a weight sum of at least 256.
 
 Resets
 ------
@@ -148,12 +155,17 @@ Commit during a transfer                 the staging set is copied to the
 Commit while one is pending              replaces the pending set
 Ring reset during a transfer             the core fetches again and gets the
                                          defaults
+Ring reset after a commit                the core ends with one whole set. It
+                                         keeps its own if it had not yet seen
+                                         the commit. It fetches the defaults
+                                         if it had not yet kept the committed
+                                         set. It keeps the commit after that.
 Drain of a row against an update of it   can't happen, a tile issues no pair
                                          to a row waiting for the drain
 Two ports on one entry in one cycle      can't happen, the ports of one cycle
                                          target different output rows
-Port on an entry written the cycle       the written result is forwarded, so
-before                                   both updates count
+Port on an entry written last cycle      the written result is forwarded, so
+                                         both updates count
 Far overwrite against other far taps     every far tap but the destination's
                                          own is excluded, in any order
 Pair that would pass the weight maximum  dropped from the entry, in raster

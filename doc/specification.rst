@@ -220,12 +220,12 @@ The ring node raises a level, new set, when the committed set changes, and
 clears it when the core acknowledges a transfer. The core fetches the
 committed set through a request and an acknowledge. New set, request and
 acknowledge are levels that each cross through a two-flop synchronizer, and
-the committed set is held stable while the acknowledge is high. It fetches once after
-every core reset, before ``tap_ready`` first rises, and again after each
-commit. For a commit, it first stops accepting the next block and waits until
-every earlier block has left the pipeline. It takes the data when the
-synchronized acknowledge is high and keeps it only if the acknowledge is still
-high three cycles later. Otherwise it fetches again. The core configuration is
+the committed set is held stable while the acknowledge is high. It fetches
+once after every core reset, before ``tap_ready`` first rises, and again after
+each commit. For a commit, it first stops accepting the next block and waits
+until the last pixel beat of every earlier block has been taken. It takes the
+data when the synchronized acknowledge is high and keeps it only if the
+acknowledge is still high three cycles later. Otherwise it fetches again. The core configuration is
 static while blocks are in flight.
 
 Resets
