@@ -436,8 +436,8 @@ class Timeline:
         return forwarding
 
 
-def block_cycles(schedule):
-    timeline = Timeline()
+def block_cycles(schedule, reload=RELOAD_CYCLES):
+    timeline = Timeline(reload)
     ends = []
     for repeat in range(3):
         timeline.run_block(schedule)

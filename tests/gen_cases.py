@@ -562,10 +562,12 @@ def pair_text(pairs):
     return " ".join("%d->%d" % pair for pair in sorted(pairs)) or "none"
 
 
+# Report the pairs at the first of the generator's reload latencies
 def forwarding_report(blocks, config):
-    timeline = model.Timeline()
+    reload = FORWARDING_RELOADS[0]
+    timeline = model.Timeline(reload)
     union = set()
-    lines = ["Cycle model: ROWS %d, config 0, reload %d, no stalls" % (ROWS, model.RELOAD_CYCLES)]
+    lines = ["Cycle model: ROWS %d, config 0, reload %d, no stalls" % (ROWS, reload)]
     for index, block in enumerate(blocks):
         taps = model.make_taps(block, config)
         schedule = model.schedule_block(taps, ROWS)
@@ -573,7 +575,7 @@ def forwarding_report(blocks, config):
         within = {(source, port) for source, port, boundary in seen if not boundary}
         across = {(source, port) for source, port, boundary in seen if boundary}
         union |= within | across
-        lines.append("block %d cycles %d" % (index, model.block_cycles(schedule)))
+        lines.append("block %d cycles %d" % (index, model.block_cycles(schedule, reload)))
         lines.append("  within a row: %s" % pair_text(within))
         lines.append("  across rows: %s" % pair_text(across))
     lines.append("union %s (%d of 16)" % (pair_text(union), len(union)))
